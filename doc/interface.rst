@@ -1,0 +1,189 @@
+Palatka-AFU interface
+=====================
+
+This is what the host, the neighbouring instances and the test equipment see
+of one ``afu``. The function behind it is in the Palatka-AFU specification.
+
+Ports
+-----
+
+=====================  ===  =====  ==========  ===================================
+port                   dir  width  clock       function
+=====================  ===  =====  ==========  ===================================
+``clk``                in   1                  core clock, 120 MHz
+``rst_n``              in   1      async       core reset, active low
+``reg_clk``            in   1                  register-port clock, 40 MHz
+``reg_rst_n``          in   1      async       register-port reset, active low
+``wi_i``               in   16     ``clk``     profile sample, I (west edge)
+``wi_q``               in   16     ``clk``     profile sample, Q
+``wi_valid``           in   1      ``clk``     sample valid
+``wi_sop``             in   1      ``clk``     first sample of a profile
+``wi_eod``             in   1      ``clk``     last sample of a dwell
+``eo_i``               out  16     ``clk``     ``wi_i`` two cycles later (east edge)
+``eo_q``               out  16     ``clk``     ``wi_q`` two cycles later
+``eo_valid``           out  1      ``clk``     ``wi_valid`` two cycles later
+``eo_sop``             out  1      ``clk``     ``wi_sop`` two cycles later
+``eo_eod``             out  1      ``clk``     ``wi_eod`` two cycles later
+``res_data``           out  16     ``clk``     image magnitude
+``res_valid``          out  1      ``clk``     ``res_data`` is valid
+``res_ready``          in   1      ``clk``     the sink accepts ``res_data``
+``rp_req``             in   1      ``reg_clk`` register request
+``rp_write``           in   1      ``reg_clk`` 1 for a write
+``rp_addr``            in   8      ``reg_clk`` byte address of a 32-bit register
+``rp_wdata``           in   32     ``reg_clk`` write data
+``rp_ack``             out  1      ``reg_clk`` acknowledge
+``rp_rdata``           out  32     ``reg_clk`` read data, valid while ``rp_ack``
+``rp_done``            out  1      ``reg_clk`` STATUS.DONE, synchronized
+``test_mode``          in   1      static      test mode
+``scan_en``            in   1      ``clk``     scan shift enable
+``scan_in``            in   8      ``clk``     scan chain inputs
+``scan_out``           out  8      ``clk``     scan chain outputs
+=====================  ===  =====  ==========  ===================================
+
+The 35 ``wi_`` pins on the west edge and the 35 ``eo_`` pins on the east edge
+are on Metal3 at identical y and in the same order, so that the east pins of
+one instance touch the west pins of the next. All other pins are on the south
+edge. In functional mode ``test_mode`` and ``scan_en`` are low.
+
+Profile stream
+~~~~~~~~~~~~~~
+
+Every ``eo_`` output equals its ``wi_`` input two ``clk`` cycles earlier,
+whatever the block is doing, except that ``eo_valid``, ``eo_sop`` and
+``eo_eod`` are low while the core is in reset. The stream has no
+backpressure.
+
+Image stream
+~~~~~~~~~~~~
+
+A magnitude is transferred in each cycle in which ``res_valid`` and
+``res_ready`` are both high. Once raised, ``res_valid`` stays high and
+``res_data`` stays unchanged until the transfer. ``res_ready`` may be low for
+any time, and the block then waits. The 4096 magnitudes of a dwell leave in
+the order that the specification gives (range bin, then Doppler bin).
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. The host drives ``rp_write``, ``rp_addr`` and ``rp_wdata`` and raises
+   ``rp_req``. It holds them until ``rp_ack`` is high.
+2. The block executes the access once and raises ``rp_ack``. For a read,
+   ``rp_rdata`` is valid while ``rp_ack`` is high.
+3. The host lowers ``rp_req``.
+4. The block lowers ``rp_ack``. The host may raise ``rp_req`` again in the
+   next cycle.
+
+An access takes about 12 ``reg_clk`` cycles, since the request and the
+acknowledge each cross two synchronizers. ``rp_done`` is STATUS.DONE,
+synchronized to ``reg_clk``.
+
+Registers
+~~~~~~~~~
+
+Reads have no side effect, and a write of the same value twice has the same
+effect as one. Unlisted addresses read as zero and ignore writes. Unlisted
+bits read as zero.
+
+=======  ============  ====  =====================================================
+address  name          type  fields
+=======  ============  ====  =====================================================
+0x00     ID            RO    [31:16] 0x4146, [15:8] version 1, [7:0] LANES
+0x04     CTRL          W     [0] ARM: 1 arms the block. [1] CLEAR_DONE: 1 clears
+                             DONE. Writing 0 has no effect. Reads as zero.
+0x08     GATE          RW    [11:0] gate start G, reset 0
+0x0C     FRACTION      RW    [7:0] energy fraction F, reset 0
+0x10     STATUS        RO    see below
+0x14     ALIGN_CYCLES  RO    [15:0] longest alignment time of the current or last
+                             dwell, in ``clk`` cycles
+0x18     PRESENT       RO    [31:0] bit p is set when pulse p was captured
+0x20     SHIFT0        RO    byte j: shift of pulse j, signed (-8 to +8)
+0x24     SHIFT1        RO    pulses 4 to 7
+...      ...                 ...
+0x3C     SHIFT7        RO    pulses 28 to 31
+0xFC     RP_STATUS     RW1C  [0] ABORTED: a request held through a register-port
+                             reset was answered without being executed. Writing
+                             1 clears it.
+=======  ============  ====  =====================================================
+
+SHIFTn holds the shifts of pulses 4n to 4n + 3, pulse 4n in bits [7:0]. An
+absent pulse reads 0. RP_STATUS lives in the front end and is reset by
+``reg_rst_n``. Every other register lives in the core and is reset by
+``rst_n``.
+
+STATUS:
+
+=======  ===========  =========================================================
+bits     name         meaning
+=======  ===========  =========================================================
+[0]      DONE         a dwell has been processed and read out; cleared only by
+                      CLEAR_DONE or the core reset
+[1]      ARMED        armed, waiting for a dwell boundary
+[2]      CAPTURE      a dwell is being captured or aligned
+[3]      PROCESS      a dwell is being processed or read out
+[4]      ARM_HELD     an ARM written during processing waits for the end
+[5]      SHORT        a profile of the current or last dwell ended before its
+                      last gate bin
+[6]      OVERRUN      a profile of the current or last dwell was not captured
+                      because its envelope half was busy
+[15:8]   DWELLS       completed dwells, modulo 256
+[21:16]  PULSES       pulses of the current or last dwell (0 to 32)
+[31:24]  EXTRA        profiles beyond the 32nd, up to ``wi_eod``, saturating
+=======  ===========  =========================================================
+
+SHORT, OVERRUN, PULSES, EXTRA, ALIGN_CYCLES, PRESENT and the shifts are
+cleared when a dwell's capture starts. A dwell discarded by ARM leaves them
+as they were when it stopped.
+
+Where requests meet
+-------------------
+
+=======================================  =====================================
+case                                     outcome
+=======================================  =====================================
+GATE or FRACTION written during a dwell  applies to the next dwell; the
+                                         running one keeps the values latched
+                                         at its first ``wi_sop``
+ARM while idle                           armed; capture starts at the first
+                                         ``wi_sop`` after a ``wi_eod`` (or
+                                         after the core reset)
+ARM while armed                          no change
+ARM during capture or alignment          capture stops, the jobs in flight
+                                         finish, the dwell is discarded, and
+                                         the block is armed again
+ARM during processing or read-out        ARM_HELD; armed when the dwell is
+                                         done
+ARM and CLEAR_DONE in one write          DONE is cleared, then the ARM acts
+                                         as above
+dwell done with DONE already set         DONE stays set, DWELLS increments
+STATUS, SHIFTn, PRESENT or ALIGN_CYCLES  the value at the time of the read;
+read while they change                   each register is read in one cycle,
+                                         so its fields are consistent
+register-port reset during a transfer    ``rp_ack`` low; the core finishes the
+                                         access at most once; see the
+                                         specification's reset rules
+core reset during a transfer             the request waits until the core is
+                                         out of reset and is then executed on
+                                         the reset state
+``res_ready`` low during read-out        the read-out waits; processing of
+                                         the next dwell cannot start earlier
+profiles during processing               pass through, not captured, not
+                                         counted in EXTRA
+=======================================  =====================================
+
+Resets
+------
+
+Both resets are asynchronous, active low, and must be held for at least
+100 ns (4 ``reg_clk`` periods) with both clocks running. The host lowers
+``rp_req`` during a register-port reset. A request raised after
+``reg_rst_n`` rises is executed once, as soon as both domains are out of
+reset.
+
+Scan
+----
+
+In ``shift`` mode (``test_mode`` and ``scan_en`` high) every flop shifts on
+``clk`` from ``scan_in[c]`` to ``scan_out[c]`` on chain c. The chain order
+and lengths are in the scan chain description that the flow writes.
