@@ -129,7 +129,8 @@ bits     name         meaning
                       because its envelope half was busy
 [15:8]   DWELLS       completed dwells, modulo 256
 [21:16]  PULSES       pulses of the current or last dwell (0 to 32)
-[31:24]  EXTRA        profiles beyond the 32nd, up to ``wi_eod``, saturating
+[31:24]  EXTRA        profiles beyond the 32nd, up to and including the one
+                      with ``wi_eod``, saturating
 =======  ===========  =========================================================
 
 SHORT, OVERRUN, PULSES, EXTRA, ALIGN_CYCLES, PRESENT and the shifts are
@@ -168,8 +169,8 @@ core reset during a transfer             the request waits until the core is
                                          the reset state
 ``res_ready`` low during read-out        the read-out waits; processing of
                                          the next dwell cannot start earlier
-profiles during processing               pass through, not captured, not
-                                         counted in EXTRA
+profiles of a later dwell during          pass through, not captured, not
+processing                               counted in EXTRA
 =======================================  =====================================
 
 Resets

@@ -107,7 +107,10 @@ next ``wi_sop`` belong to no profile. A sample with both ``wi_sop`` and
 The gate start G (register GATE, 12 bits) selects samples G to G + 127 of
 each profile as range bins 0 to 127. Bins that a profile does not deliver
 because it ends early are zero, and the profile sets the status bit SHORT.
-The number of bins delivered is the profile's count c (0 to 128).
+The number of bins delivered is the profile's count c (0 to 128). A profile
+that ends before sample G is captured with c = 0: it is present, its bins
+are zero, its shift is 0, and it sets SHORT. Only a captured pulse sets
+SHORT.
 
 Dwell boundaries
 ~~~~~~~~~~~~~~~~
@@ -129,8 +132,9 @@ Profiles of a dwell are numbered p = 0, 1, 2 and so on. Profile p is pulse p
 for p < 32. The dwell ends with the profile that carries ``wi_eod`` or with
 pulse 31, whichever comes first, and the number of pulses N is then that
 profile's number plus one (at most 32). Profiles beyond the 32nd pass
-through uncaptured and are counted in STATUS.EXTRA (saturating at 255)
-until ``wi_eod``. A ``wi_eod`` outside a capture only sets the boundary
+through uncaptured and are counted in STATUS.EXTRA (saturating at 255), up
+to and including the one that carries ``wi_eod``, also while the dwell is
+processed. A ``wi_eod`` outside a capture only sets the boundary
 flag.
 
 A pulse is present when it was captured. Pulses N to 31 are absent, and so
@@ -183,7 +187,8 @@ that pulse's energy accumulation and fix-up are complete. A profile whose
 first gate sample finds its half (p mod 2) still busy is not captured. It
 keeps its pulse number, is absent, and sets the sticky status bit OVERRUN.
 At the stated profile spacing (560 cycles with two lanes) this does not
-happen for any gate start.
+happen for any gate start. A capture starts only when both envelope halves
+are free, so pulse 0 is always present.
 
 Alignment
 ---------
