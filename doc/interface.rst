@@ -103,7 +103,8 @@ address  name          type  fields
 ...      ...                 ...
 0x3C     SHIFT7        RO    pulses 28 to 31
 0xFC     RP_STATUS     RW1C  [0] ABORTED: a request held through a register-port
-                             reset was answered without being executed. Writing
+                             reset was answered without being executed, and
+                             ``rp_rdata`` of that answer is undefined. Writing
                              1 clears it.
 =======  ============  ====  =====================================================
 
@@ -134,8 +135,9 @@ bits     name         meaning
 =======  ===========  =========================================================
 
 SHORT, OVERRUN, PULSES, EXTRA, ALIGN_CYCLES, PRESENT and the shifts are
-cleared when a dwell's capture starts. A dwell discarded by ARM leaves them
-as they were when it stopped.
+cleared when a dwell's capture starts. ARM during capture drops the profile
+being captured (it is not present and has no shift), while the alignment
+jobs already in flight still record their shifts and ALIGN_CYCLES.
 
 Where requests meet
 -------------------
@@ -164,9 +166,14 @@ read while they change                   each register is read in one cycle,
 register-port reset during a transfer    ``rp_ack`` low; the core finishes the
                                          access at most once; see the
                                          specification's reset rules
-core reset during a transfer             the request waits until the core is
-                                         out of reset and is then executed on
-                                         the reset state
+core reset during a transfer             an access that the core had executed
+                                         may still be acknowledged with its
+                                         data up to two ``reg_clk`` cycles
+                                         into the reset; one whose acknowledge
+                                         was not yet seen waits until the core
+                                         is out of reset and is executed again
+                                         on the reset state
+dwell done and CLEAR_DONE in one cycle   DONE stays set
 ``res_ready`` low during read-out        the read-out waits; processing of
                                          the next dwell cannot start earlier
 profiles of a later dwell during          pass through, not captured, not

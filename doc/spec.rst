@@ -381,16 +381,23 @@ step                    cycles              memory traffic
 capture                 128 samples         64 bank writes, 64 ENV writes
 correlation             3 a bin, 384 + ~20  64 ENV reads, 64 REF reads
 energy accumulation     2 a bin, ~260       64 ENV reads, 128 REF reads and
-                                            128 REF writes
-fix-up                  ~130                64 reads and 64 writes of b(p)
+and fix-up              ~130                128 REF writes; 64 reads and 64
+                                            writes of bank b(p)
 ======================  ==================  ==================================
 
 The correlation runs 17 lags on the 4 x LANES lane multipliers: lags -8 to
--1, then 0 to 7, then +8, so three cycles a bin. The energy accumulation and
-the fix-up of pulse p run during the correlation of pulse p + 1, which has
-priority on ``u_ref``. The longest alignment time of a dwell, from a
-pulse's last gate sample to its recorded shift, is reported in
-ALIGN_CYCLES, and must stay within 560 cycles at two lanes.
+-1, then 0 to 7, then +8, so three cycles a bin. It starts at the pulse's
+first gate sample and follows the capture through the count of envelope
+words written, so a profile cut short by the next ``wi_sop`` does not delay
+the next one. The energy accumulation and the fix-up of pulse p run during
+the correlation of pulse p + 1, which has priority on ``u_ref``; together
+they take 324 to 390 cycles a pulse. A pulse of count 0 claims its envelope
+half when its profile ends.
+
+The alignment time of a pulse runs from the cycle in which the sample that
+ends its capture is on the west pins to the cycle in which its shift is
+recorded. The longest of a dwell is reported in ALIGN_CYCLES and must stay
+within 560 cycles at two lanes.
 
 Processing, from the last aligned pulse, with two lanes:
 
