@@ -10,6 +10,8 @@
     "rtl/afu_bank_if.v",
     "rtl/afu_stream.v",
     "rtl/afu_capture.v",
+    "rtl/afu_align_reader.v",
+    "rtl/afu_correlator.v",
     "rtl/afu_align.v",
     "rtl/afu_lane.v",
     "rtl/afu_cordic.v",
@@ -21,24 +23,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "reg_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "afu_tb",
-    "files": ["tb/afu_tb.sv"],
+    "files": [
+      "tb/afu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=full_scale",
+      "+test=profiles",
+      "+test=long_dwell",
+      "+test=control",
+      "+test=stream",
+      "+test=reset_port",
+      "+test=reset_core",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/afu_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/afu/config.mk", "sdc": ["constraints/afu_func.sdc"]},
-  "goal": {"figure": "dwell_cycles_per_two_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/afu/config.mk",
+    "sdc": [
+      "constraints/afu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "dwell_cycles_per_two_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
