@@ -1,0 +1,87 @@
+{
+  "top": "afu_row",
+  "files": [
+    "rtl/afu_clock_gate.v",
+    "rtl/afu_clock_mux.v",
+    "rtl/afu_sync.v",
+    "rtl/afu_reset_sync.v",
+    "rtl/afu_sram_512x64.v",
+    "rtl/afu_sram_256x32.v",
+    "rtl/afu_bank_if.v",
+    "rtl/afu_stream.v",
+    "rtl/afu_capture.v",
+    "rtl/afu_align_reader.v",
+    "rtl/afu_correlator.v",
+    "rtl/afu_align.v",
+    "rtl/afu_lane.v",
+    "rtl/afu_cordic.v",
+    "rtl/afu_image_out.v",
+    "rtl/afu_focus.v",
+    "rtl/afu_regs.v",
+    "rtl/afu_rp_sync.v",
+    "rtl/afu.v",
+    "rtl/afu_row.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "afu_row_tb",
+    "files": [
+      "tb/afu_row_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=stream",
+      "+test=registers",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/afu_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/afu/config.mk",
+    "sdc": [
+      "constraints/afu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "dwell_cycles_per_two_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

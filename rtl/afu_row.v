@@ -1,0 +1,212 @@
+// Four abutted instances of the macro, west to east.
+module afu_row (
+  input         clk,
+  input         rst_n,
+  input         reg_clk,
+  input         reg_rst_n,
+  input  [15:0] wi_i,
+  input  [15:0] wi_q,
+  input         wi_valid,
+  input         wi_sop,
+  input         wi_eod,
+  output [15:0] eo_i,
+  output [15:0] eo_q,
+  output        eo_valid,
+  output        eo_sop,
+  output        eo_eod,
+  output [15:0] i0_res_data,
+  output        i0_res_valid,
+  input         i0_res_ready,
+  input         i0_rp_req,
+  input         i0_rp_write,
+  input  [7:0]  i0_rp_addr,
+  input  [31:0] i0_rp_wdata,
+  output        i0_rp_ack,
+  output [31:0] i0_rp_rdata,
+  output        i0_rp_done,
+  input  [7:0]  i0_scan_in,
+  output [7:0]  i0_scan_out,
+  output [15:0] i1_res_data,
+  output        i1_res_valid,
+  input         i1_res_ready,
+  input         i1_rp_req,
+  input         i1_rp_write,
+  input  [7:0]  i1_rp_addr,
+  input  [31:0] i1_rp_wdata,
+  output        i1_rp_ack,
+  output [31:0] i1_rp_rdata,
+  output        i1_rp_done,
+  input  [7:0]  i1_scan_in,
+  output [7:0]  i1_scan_out,
+  output [15:0] i2_res_data,
+  output        i2_res_valid,
+  input         i2_res_ready,
+  input         i2_rp_req,
+  input         i2_rp_write,
+  input  [7:0]  i2_rp_addr,
+  input  [31:0] i2_rp_wdata,
+  output        i2_rp_ack,
+  output [31:0] i2_rp_rdata,
+  output        i2_rp_done,
+  input  [7:0]  i2_scan_in,
+  output [7:0]  i2_scan_out,
+  output [15:0] i3_res_data,
+  output        i3_res_valid,
+  input         i3_res_ready,
+  input         i3_rp_req,
+  input         i3_rp_write,
+  input  [7:0]  i3_rp_addr,
+  input  [31:0] i3_rp_wdata,
+  output        i3_rp_ack,
+  output [31:0] i3_rp_rdata,
+  output        i3_rp_done,
+  input  [7:0]  i3_scan_in,
+  output [7:0]  i3_scan_out,
+  input         test_mode,
+  input         scan_en
+);
+
+  // STREAM BETWEEN NEIGHBOURS
+  wire [15:0] link0_i;
+  wire [15:0] link0_q;
+  wire        link0_valid;
+  wire        link0_sop;
+  wire        link0_eod;
+
+  wire [15:0] link1_i;
+  wire [15:0] link1_q;
+  wire        link1_valid;
+  wire        link1_sop;
+  wire        link1_eod;
+
+  wire [15:0] link2_i;
+  wire [15:0] link2_q;
+  wire        link2_valid;
+  wire        link2_sop;
+  wire        link2_eod;
+
+  afu u_afu0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .wi_i      (wi_i),
+    .wi_q      (wi_q),
+    .wi_valid  (wi_valid),
+    .wi_sop    (wi_sop),
+    .wi_eod    (wi_eod),
+    .eo_i      (link0_i),
+    .eo_q      (link0_q),
+    .eo_valid  (link0_valid),
+    .eo_sop    (link0_sop),
+    .eo_eod    (link0_eod),
+    .res_data  (i0_res_data),
+    .res_valid (i0_res_valid),
+    .res_ready (i0_res_ready),
+    .rp_req    (i0_rp_req),
+    .rp_write  (i0_rp_write),
+    .rp_addr   (i0_rp_addr),
+    .rp_wdata  (i0_rp_wdata),
+    .rp_ack    (i0_rp_ack),
+    .rp_rdata  (i0_rp_rdata),
+    .rp_done   (i0_rp_done),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (i0_scan_in),
+    .scan_out  (i0_scan_out)
+  );
+
+  afu u_afu1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .wi_i      (link0_i),
+    .wi_q      (link0_q),
+    .wi_valid  (link0_valid),
+    .wi_sop    (link0_sop),
+    .wi_eod    (link0_eod),
+    .eo_i      (link1_i),
+    .eo_q      (link1_q),
+    .eo_valid  (link1_valid),
+    .eo_sop    (link1_sop),
+    .eo_eod    (link1_eod),
+    .res_data  (i1_res_data),
+    .res_valid (i1_res_valid),
+    .res_ready (i1_res_ready),
+    .rp_req    (i1_rp_req),
+    .rp_write  (i1_rp_write),
+    .rp_addr   (i1_rp_addr),
+    .rp_wdata  (i1_rp_wdata),
+    .rp_ack    (i1_rp_ack),
+    .rp_rdata  (i1_rp_rdata),
+    .rp_done   (i1_rp_done),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (i1_scan_in),
+    .scan_out  (i1_scan_out)
+  );
+
+  afu u_afu2 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .wi_i      (link1_i),
+    .wi_q      (link1_q),
+    .wi_valid  (link1_valid),
+    .wi_sop    (link1_sop),
+    .wi_eod    (link1_eod),
+    .eo_i      (link2_i),
+    .eo_q      (link2_q),
+    .eo_valid  (link2_valid),
+    .eo_sop    (link2_sop),
+    .eo_eod    (link2_eod),
+    .res_data  (i2_res_data),
+    .res_valid (i2_res_valid),
+    .res_ready (i2_res_ready),
+    .rp_req    (i2_rp_req),
+    .rp_write  (i2_rp_write),
+    .rp_addr   (i2_rp_addr),
+    .rp_wdata  (i2_rp_wdata),
+    .rp_ack    (i2_rp_ack),
+    .rp_rdata  (i2_rp_rdata),
+    .rp_done   (i2_rp_done),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (i2_scan_in),
+    .scan_out  (i2_scan_out)
+  );
+
+  afu u_afu3 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .wi_i      (link2_i),
+    .wi_q      (link2_q),
+    .wi_valid  (link2_valid),
+    .wi_sop    (link2_sop),
+    .wi_eod    (link2_eod),
+    .eo_i      (eo_i),
+    .eo_q      (eo_q),
+    .eo_valid  (eo_valid),
+    .eo_sop    (eo_sop),
+    .eo_eod    (eo_eod),
+    .res_data  (i3_res_data),
+    .res_valid (i3_res_valid),
+    .res_ready (i3_res_ready),
+    .rp_req    (i3_rp_req),
+    .rp_write  (i3_rp_write),
+    .rp_addr   (i3_rp_addr),
+    .rp_wdata  (i3_rp_wdata),
+    .rp_ack    (i3_rp_ack),
+    .rp_rdata  (i3_rp_rdata),
+    .rp_done   (i3_rp_done),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (i3_scan_in),
+    .scan_out  (i3_scan_out)
+  );
+
+endmodule
