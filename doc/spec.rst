@@ -397,7 +397,9 @@ half when its profile ends.
 The alignment time of a pulse runs from the cycle in which the sample that
 ends its capture is on the west pins to the cycle in which its shift is
 recorded. The longest of a dwell is reported in ALIGN_CYCLES and must stay
-within 560 cycles at two lanes.
+within 560 cycles at two lanes. For a pulse of count 0 that had to wait for
+its envelope half, the time is counted from when it takes the half, so it
+reads low by the wait; such a pulse has no samples to align.
 
 Processing, from the last aligned pulse, with two lanes:
 
