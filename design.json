@@ -67,13 +67,14 @@
   "model": "model/afu_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "afu"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/afu/config.mk",
+    "config": "flow/afu_row/synth.tcl",
     "sdc": [
-      "constraints/afu_func.sdc"
+      "constraints/afu_row_func.sdc"
     ]
   },
   "goal": {

@@ -510,13 +510,61 @@ flop on the crossing and no clock gate. The data bits are not reset.
 Floorplan
 ---------
 
-The core area is the synthesized cell area plus the SRAM area of
-699,400 um2, divided by the starting utilization of 0.56, at an aspect
-ratio of 1.4 (width over height). Two banks side by side need a core at
-least 2 x 784.5 + 100 um = 1,669 um wide, which 56% and 1.4 give only with
-at least about 400,000 um2 of cells. The first synthesis decides the
-arrangement; its figures are in the run record of that synthesis, and the
-outline is frozen at RTL freeze.
+Size
+~~~~
+
+The plan put the block at about 32,000 cells. The first synthesis at
+``LANES`` = 2 (run record r00) gave 43,617 cells and 4,963 flops, with
+591,375 um2 of cell area, not counting 3,088 buffers that synthesis leaves
+and the flow removes. The planned size is corrected to that count. The
+lanes are most of the difference:
+
+==============================  ======  =======  =========
+unit                            cells   flops    um2
+==============================  ======  =======  =========
+two lanes (``afu_lane``)        18,966  896      217,108
+rest of ``afu_focus`` (CORDIC,  7,905   1,006    108,787
+image output, sequencer)
+``afu_align`` (correlator       11,067  1,781    167,308
+6,476)
+``afu_capture``                 1,892   319      28,722
+six bank interfaces             2,644   734      51,180
+register port, stream, other    1,143   227      18,270
+==============================  ======  =======  =========
+
+Each lane holds four 16 x 16 multipliers split into registered 16 x 8
+partial products, so that the multiply meets 8.333 ns at the slow corner.
+That pipeline costs about three times the plan's 1,300 cells a multiplier.
+
+Outline
+~~~~~~~
+
+The core area is the synthesized cell area, plus the growth of the flops
+when they become scan flops, plus the SRAM area of 699,387 um2, divided by
+the starting utilization of 0.56, at an aspect ratio of 1.4 (width over
+height). The floorplan script computes it from the netlist it reads. For
+run r01 this gave
+
+.. code-block:: text
+
+   (596,001 + 72,707 + 699,387) / 0.56 = 2,443,026 um2
+   core 1,852.32 x 1,323.00 um, die 1,867.68 x 1,338.12 um
+
+Two banks side by side need a core at least 2 x 784.5 + 100 um = 1,669 um
+wide, which 56% and 1.4 give from about 414,800 um2 of cells with scan.
+The block is well above that, so the banks stand two a row:
+
+- ``u_hist0`` (north-west) and ``u_hist1`` (north-east) flush with the north
+  core edge in R0, pins facing south.
+- ``u_hist2`` (south-west) and ``u_hist3`` (south-east) flush with the south
+  edge in MX, pins facing north. The gap between the south pair (283 um in
+  r01) holds the south pins.
+- The middle band (940 um high in r01) holds the logic. The stream corridor
+  runs at mid-height from the west pins to the east pins. ``u_env`` (R0)
+  and ``u_ref`` (MX) sit in the west half of the band, above and below the
+  corridor, pins facing it.
+
+The outline is frozen at RTL freeze.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
 east to west that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps

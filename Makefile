@@ -1,0 +1,74 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+AFU_BUILD = $(CURDIR)/build/afu
+AFU_RESULTS = $(AFU_BUILD)/results/ihp-sg13g2/afu/base
+AFU_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+           $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+AFU_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(AFU_BUILD) NUM_CORES=$(NUM_CORES)
+
+# FLOW OF AFU
+.PHONY: synth floorplan place check-floorplan
+
+synth:
+	$(AFU_FLOW) synth
+	RESULTS_DIR=$(AFU_RESULTS) AFU_SCRIPTS=$(CURDIR)/flow/scripts DESIGN_NAME=afu \
+	AFU_CELL_REPORT=$(AFU_BUILD)/cells_by_module.txt \
+	openroad -exit -no_init flow/scripts/cells_by_module.tcl
+
+floorplan: synth
+	$(AFU_FLOW) floorplan
+
+place: floorplan
+	$(AFU_FLOW) place
+	AFU_PLACED_DB=$(AFU_RESULTS)/3_place.odb AFU_DEF=$(AFU_BUILD)/afu_placed.def \
+	openroad -exit -no_init flow/scripts/write_def.tcl
+	AFU_DEF=$(AFU_BUILD)/afu_placed.def AFU_LEFS="$(AFU_LEFS)" AFU_IMAGE=$(AFU_BUILD)/afu_placed.png \
+	AFU_LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	klayout -zz -r flow/scripts/placed_image.py
+
+check-floorplan:
+	AFU_SETTINGS=flow/afu/config.mk AFU_FLOORPLAN_DB=$(AFU_RESULTS)/2_floorplan.odb \
+	AFU_PLACED_DB=$(AFU_RESULTS)/3_place.odb \
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# ROW
+.PHONY: row-synth
+
+row-synth: build/afu_row/synth.v
+
+build/afu_row/synth.v: rtl/afu_row.v rtl/afu.v flow/afu_row/synth.tcl
+	mkdir -p build/afu_row
+	yosys -q -c flow/afu_row/synth.tcl
+
+# BENCH
+.PHONY: sim check-model
+
+sim:
+	$(MAKE) -C tb sim -j4
+
+check-model:
+	python3 model/check_model.py
+
+# SIGN-OFF ON EVERY LANDING
+# Each signoff run empties its --out folder, so every one has its own.
+.PHONY: ci lock function-afu function-row early-afu early-row
+
+lock:
+	signoff lock
+
+function-afu:
+	signoff run signoff/afu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/afu.function
+
+function-row:
+	signoff run signoff/afu_row.toml --only lock,design,bench -j 4 --out build/signoff/afu_row.function
+
+early-afu: place
+	signoff run signoff/afu.toml --early $(AFU_RESULTS)/3_place.odb --out build/signoff/afu.early
+
+early-row: row-synth
+	signoff run signoff/afu_row.toml --early build/afu_row/synth.v --out build/signoff/afu_row.early
+
+ci: check-model lock function-afu function-row place check-floorplan early-afu early-row
+	@echo "ci: every step passed"

@@ -1,0 +1,45 @@
+# CLOCKS
+# Scan shift runs every flop of every macro from the clk pin, so reg_clk carries no clock.
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MODE
+# Test mode in every macro: clock muxes pass clk and the reset synchronizers pass their pins.
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable high in every macro.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# PORT BUDGETS
+# The tester drives and strobes every pin a quarter period outside.
+source /opt/signoff/sdc.tcl
+set test_clock [at_mean_arrival clk]
+
+set_input_delay {*}$test_clock -max 10.0 [get_ports {i*_scan_in[*]}]
+set_input_delay {*}$test_clock -min 0.0 [get_ports {i*_scan_in[*]}]
+set_output_delay {*}$test_clock -max 10.0 [get_ports {i*_scan_out[*]}]
+set_output_delay {*}$test_clock -min 0.0 [get_ports {i*_scan_out[*]}]
+
+set held_inputs [get_ports {wi_* i*_res_ready i*_rp_req i*_rp_write i*_rp_addr[*] i*_rp_wdata[*]}]
+set_input_delay {*}$test_clock -max 10.0 $held_inputs
+set_input_delay {*}$test_clock -min 0.0 $held_inputs
+set strobed_outputs [get_ports {eo_* i*_res_data[*] i*_res_valid i*_rp_ack i*_rp_rdata[*] i*_rp_done}]
+set_output_delay {*}$test_clock -max 10.0 $strobed_outputs
+set_output_delay {*}$test_clock -min 0.0 $strobed_outputs
+
+# ASYNCHRONOUS INPUTS
+# Both resets reach every flop through the synchronizer bypass and are held high while shifting,
+# so they are bounded to half a period and have no hold check.
+set_input_delay -clock clk 0.0 [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

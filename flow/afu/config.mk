@@ -1,0 +1,70 @@
+ifndef AFU_ROOT
+export AFU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export AFU_SCRIPTS = $(AFU_ROOT)/flow/scripts
+
+# DESIGN
+export DESIGN_NAME = afu
+export PLATFORM = ihp-sg13g2
+# The RTL list is design.json's, so that the flow and the bench read the same files.
+export VERILOG_FILES ?= $(addprefix $(AFU_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(AFU_ROOT)/designs/afu.json))
+export SDC_FILE = $(AFU_ROOT)/constraints/afu_func.sdc
+export AFU_SDC = $(SDC_FILE)
+
+# LIBRARIES
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# Every module is kept, so that cells can be counted by module. ABC's area script maps for delay on
+# this kit, and the buffers that it leaves are removed at the floorplan.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The outline, macro, pin and grid scripts derive every size from these.
+export AFU_UTILIZATION = 0.56
+export AFU_ASPECT_RATIO = 1.4
+export AFU_BANK_GAP = 100
+export AFU_CORE_MARGIN = 7.56
+export AFU_SRAM_HALO = 12
+export AFU_CORRIDOR = 80
+export PRE_FLOORPLAN_TCL = $(AFU_SCRIPTS)/outline.tcl
+export MAKE_TRACKS = $(AFU_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(AFU_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(AFU_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(AFU_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(AFU_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = $(AFU_SRAM_HALO) $(AFU_SRAM_HALO)
+export TAPCELL_TCL = $(AFU_SCRIPTS)/rows.tcl
+export PDN_TCL = $(AFU_SCRIPTS)/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export AFU_SCAN_CHAINS = 8
+export AFU_SCAN_DESCRIPTION = $(abspath $(WORK_HOME))/scan_chains.tsv
+export AFU_SCAN_CELLS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export PLACE_DENSITY = 0.62
+# The shift inputs stay open until the chains are stitched after global placement, so that placement
+# is not timing-driven.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(AFU_SCRIPTS)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(AFU_SCRIPTS)/place_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
