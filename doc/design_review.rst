@@ -24,7 +24,7 @@ says so.
      - high
      - The envelope is halved to 15 bits in the model and the RTL; lag
        accumulators are 38 bits. The image magnitude keeps 16 bits.
-     - ``test=fullscale``: full-scale and near-full-scale scatterers, every
+     - ``test=full_scale``: full-scale and near-full-scale scatterers, every
        shift checked against the model.
    * - R2
      - Writing corrected words back as soon as they are ready collides with
@@ -41,8 +41,8 @@ says so.
        (30,000 + j30,000 rotated by 45 degrees gives 42,426) and wraps.
      - medium
      - Every narrowing to 16 bits rounds half up and then saturates.
-     - ``test=fullscale``: full-scale samples at 45 degrees and full-scale
-       butterfly operands.
+     - ``test=full_scale``: a case that saturates 50 corrections in the
+       first pass and 6 butterflies in the first FFT stage.
    * - R4
      - A register-port reset during a transfer makes the core execute a
        write twice, and a core reset as the acknowledge rises returns
@@ -52,9 +52,10 @@ says so.
        through a register-port reset is answered once with RP_STATUS.ABORTED
        and not executed. Holding registers are not reset. Registers have no
        side effect on read and are idempotent on write.
-     - ``test=resets``: each reset alone at 100 ns in every cycle of a read
-       and of a write, both together, mid-traffic, and an access in the
-       first cycle after each reset.
+     - ``test=reset_port``, ``test=reset_core``, ``test=reset_both``: each
+       reset alone at 100 ns in every cycle of a read and of a write, both
+       together, mid-traffic, from random start states, and an access in
+       the first cycle after each reset.
    * - R5
      - A profile shorter than its gate, a lost ``wi_eod`` or a 38-profile
        dwell stops or delays processing until a core reset.
@@ -63,22 +64,22 @@ says so.
        bins zero (STATUS.SHORT); processing starts at the ``wi_eod``
        profile or the 32nd, whichever is first; later profiles are counted
        in STATUS.EXTRA.
-     - ``test=markers``: a short profile, a dwell without ``wi_eod``, a
-       38-profile dwell and a stray ``wi_eod``.
+     - ``test=profiles``: short and empty profiles, a stray ``wi_eod`` and a
+       dwell without ``wi_eod``; ``test=long_dwell``: 38 profiles.
    * - R6
      - GATE, FRACTION or ARM written during a dwell corrupts it.
      - medium
      - GATE and FRACTION are latched at the dwell's first ``wi_sop``; ARM
        during processing is held, ARM during capture discards the dwell
        after the jobs in flight and arms again.
-     - ``test=registers``: writes in each phase of a dwell.
+     - ``test=control``: writes in each phase of a dwell.
    * - R7
      - The missing pulses of a short dwell hold the previous dwell's data,
        or X after power-up.
      - medium
      - Absent pulses read as zero in the first autofocus pass, and its
        correction writes the zeros back.
-     - ``test=markers``: a short dwell after a full one. The four-state
+     - ``test=full_scale``: a 13-pulse dwell after a full one. The four-state
        simulation of a short dwell from power-up does not exist yet.
    * - R8
      - A third lane cannot be fed from single-port banks that move two
@@ -86,7 +87,7 @@ says so.
      - high
      - ``LANES`` is 1 or 2, and 2 is built. The planned size is corrected to
        the first synthesis with its breakdown; nothing is padded.
-     - First synthesis record in runs/; FIGURE align_cycles in
+     - Run r00 (first synthesis); FIGURE lanes and align_cycles in
        ``test=workload``.
    * - R9
      - The outline is barely wide enough for two banks side by side and
@@ -94,7 +95,8 @@ says so.
      - high
      - The first synthesis decides between banks two a row and north-south
        strips by the width rule of the specification.
-     - The floorplan check in CI and the placed run record.
+     - The floorplan check in CI, and run r01 (banks two a row, core
+       1,852 um wide).
    * - R10
      - SRAM input hold at the slow corner (0.8 to 1.05 ns) exceeds a flop's
        clock to output, so every SRAM input misses hold with the SRAM clock
@@ -116,14 +118,15 @@ says so.
      - high
      - Dwell boundaries are tracked at all times; capture starts only at
        the first ``wi_sop`` after a ``wi_eod`` or after the core reset.
-     - ``test=registers``: arming during continuous dwells.
+     - ``test=stream``: arming during continuous dwells.
    * - C2
      - A request raised in the first ``reg_clk`` cycle after a
        register-port reset is taken as held through the reset and dropped.
      - high
      - Only a request that was high at every edge of the reset is held; a
        request raised after ``reg_rst_n`` rises is new and executed once.
-     - ``test=resets``: an access in the first cycle after each reset.
+     - ``test=reset_port``: a request raised at the first ``reg_clk`` edge
+       after ``reg_rst_n`` rises, and one held through the reset.
    * - C3
      - A profile cut short by an early ``wi_sop`` lets the next capture
        overwrite the envelope half that an energy accumulation still reads.
@@ -131,11 +134,12 @@ says so.
      - An envelope half stays busy until its pulse's energy and fix-up are
        done; a profile that finds it busy is absent and sets
        STATUS.OVERRUN.
-     - ``test=markers``: short profiles at short spacing.
+     - ``test=profiles``: a count-0 pulse that waits for its half. A run
+       that forces an overrun does not exist yet.
    * - C4
      - The done flag has no clearing rule, so a held arm can hide a
        completion or a stale done can report the next dwell.
      - medium
      - DONE stays set until CLEAR_DONE; no arm changes it; STATUS.DWELLS
        counts completions.
-     - ``test=registers``: DONE, CLEAR_DONE and DWELLS around a held arm.
+     - ``test=control``: DONE, CLEAR_DONE and DWELLS around a held arm.

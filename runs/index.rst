@@ -1,0 +1,41 @@
+Runs
+====
+
+One line a run of the flow. Setup figures are at the slow corner and hold at
+the fast corner, with OCV, uncertainty, scan flops and clock gates in, and
+ideal clocks before the clock tree. Area is the placed standard-cell area
+reported by the flow. A dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r00
+     - before 68002b4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 591,375
+     - `r00 <r00_first_synthesis/README.rst>`_
+   * - r01
+     - dd7c24e
+     - detailed placement
+     - -0.090
+     - -0.664
+     - -0.677
+     - \-
+     - \-
+     - 733,128
+     - `r01 <r01_placed/README.rst>`_
