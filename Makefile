@@ -53,7 +53,7 @@ check-model:
 
 # SIGN-OFF ON EVERY LANDING
 # Each signoff run empties its --out folder, so every one has its own.
-.PHONY: ci lock function-afu function-row early-afu early-row
+.PHONY: ci lock function-afu function-row early-afu early-row faults-afu
 
 lock:
 	signoff lock
@@ -67,8 +67,11 @@ function-row:
 early-afu: place
 	signoff run signoff/afu.toml --early $(AFU_RESULTS)/3_place.odb --out build/signoff/afu.early
 
+faults-afu: place
+	signoff run signoff/afu.toml --only faults -j 2 --out build/signoff/afu.faults
+
 early-row: row-synth
 	signoff run signoff/afu_row.toml --early build/afu_row/synth.v --out build/signoff/afu_row.early
 
-ci: check-model lock function-afu function-row place check-floorplan early-afu early-row
+ci: check-model lock function-afu function-row place check-floorplan early-afu faults-afu early-row
 	@echo "ci: every step passed"

@@ -91,3 +91,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched after global placement; scan_out is tied low in the RTL"
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+name = "model_truncation"
+patch = "tests/faults/model_truncation.patch"
+command = "python3 model/check_model.py"
+says = "off by more than half a unit"
+
+[[fault]]
+name = "routing_layer"
+patch = "tests/faults/routing_layer.patch"
+command = "make check-floorplan"
+says = "FLOORPLAN CHECK FAILED"
+needs = ["build/afu/results/ihp-sg13g2/afu/base/2_floorplan.odb", "build/afu/results/ihp-sg13g2/afu/base/3_place.odb"]
