@@ -134,8 +134,9 @@ says so.
      - An envelope half stays busy until its pulse's energy and fix-up are
        done; a profile that finds it busy is absent and sets
        STATUS.OVERRUN.
-     - ``test=profiles``: a count-0 pulse that waits for its half. A run
-       that forces an overrun does not exist yet.
+     - ``test=profiles``: a count-0 pulse that waits for its half, and eight
+       back-to-back profiles of 130 samples in which pulses 2 and 3 must
+       overrun.
    * - C4
      - The done flag has no clearing rule, so a held arm can hide a
        completion or a stale done can report the next dwell.

@@ -50,7 +50,9 @@ Profile stream
 
 Every ``eo_`` output equals its ``wi_`` input two ``clk`` cycles earlier,
 whatever the block is doing, except that ``eo_valid``, ``eo_sop`` and
-``eo_eod`` are low while the core is in reset. The stream has no
+``eo_eod`` are low while the core is in reset. The core leaves reset through
+a two-flop synchronizer, so after ``rst_n`` rises these outputs stay low for
+three ``clk`` edges and follow the input from the fourth. The stream has no
 backpressure.
 
 Image stream

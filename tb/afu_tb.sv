@@ -22,7 +22,7 @@ module afu_tb;
   localparam int PROCESS = 3;
   localparam int ARM_HELD = 4;
   localparam int OVERRUN = 6;
-  localparam logic [31:0] CASE_FIELDS = 32'hFF3F_0020;  // EXTRA, PULSES and SHORT
+  localparam logic [31:0] CASE_FIELDS = 32'hFF3F_0060;  // EXTRA, PULSES, OVERRUN and SHORT
 
   localparam realtime RESET_NS = 100.0;  // minimum length of either reset
   localparam int IMAGE_SIZE = 4096;
@@ -33,6 +33,7 @@ module afu_tb;
   real reg_period_ns = 25.0;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
+  bit reg_clock_running = 1'b1;  // cleared to stop reg_clk in test mode
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
 
@@ -56,7 +57,7 @@ module afu_tb;
     edge_ns = 2.08;
     #(edge_ns);
     forever begin
-      reg_clk = ~reg_clk;
+      reg_clk = reg_clock_running ? ~reg_clk : 1'b0;
       edge_ns += reg_period_ns / 2.0;
       #(edge_ns - $realtime);
     end
@@ -88,6 +89,80 @@ module afu_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
+`ifdef AFU_ROW_BENCH
+  // The row is tested through instance 0 and its stream ports. Instances 1 to 3 are
+  // never armed and only pass the stream on.
+  localparam int STREAM_LATENCY = 8;  // two cycles in each of four instances
+
+  afu_row dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .wi_i         (wi_i),
+    .wi_q         (wi_q),
+    .wi_valid     (wi_valid),
+    .wi_sop       (wi_sop),
+    .wi_eod       (wi_eod),
+    .eo_i         (eo_i),
+    .eo_q         (eo_q),
+    .eo_valid     (eo_valid),
+    .eo_sop       (eo_sop),
+    .eo_eod       (eo_eod),
+    .i0_res_data  (res_data),
+    .i0_res_valid (res_valid),
+    .i0_res_ready (res_ready),
+    .i0_rp_req    (rp_req),
+    .i0_rp_write  (rp_write),
+    .i0_rp_addr   (rp_addr),
+    .i0_rp_wdata  (rp_wdata),
+    .i0_rp_ack    (rp_ack),
+    .i0_rp_rdata  (rp_rdata),
+    .i0_rp_done   (rp_done),
+    .i0_scan_in   (scan_in),
+    .i0_scan_out  (scan_out),
+    .i1_res_data  (),
+    .i1_res_valid (),
+    .i1_res_ready (1'b1),
+    .i1_rp_req    (1'b0),
+    .i1_rp_write  (1'b0),
+    .i1_rp_addr   (8'h00),
+    .i1_rp_wdata  (32'h0000_0000),
+    .i1_rp_ack    (),
+    .i1_rp_rdata  (),
+    .i1_rp_done   (),
+    .i1_scan_in   (8'h00),
+    .i1_scan_out  (),
+    .i2_res_data  (),
+    .i2_res_valid (),
+    .i2_res_ready (1'b1),
+    .i2_rp_req    (1'b0),
+    .i2_rp_write  (1'b0),
+    .i2_rp_addr   (8'h00),
+    .i2_rp_wdata  (32'h0000_0000),
+    .i2_rp_ack    (),
+    .i2_rp_rdata  (),
+    .i2_rp_done   (),
+    .i2_scan_in   (8'h00),
+    .i2_scan_out  (),
+    .i3_res_data  (),
+    .i3_res_valid (),
+    .i3_res_ready (1'b1),
+    .i3_rp_req    (1'b0),
+    .i3_rp_write  (1'b0),
+    .i3_rp_addr   (8'h00),
+    .i3_rp_wdata  (32'h0000_0000),
+    .i3_rp_ack    (),
+    .i3_rp_rdata  (),
+    .i3_rp_done   (),
+    .i3_scan_in   (8'h00),
+    .i3_scan_out  (),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en)
+  );
+`else
+  localparam int STREAM_LATENCY = 2;
+
   afu dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -118,6 +193,7 @@ module afu_tb;
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
+`endif
 
   // RANDOM NUMBERS
   int unsigned random_state = 32'h2545_F491;
@@ -198,8 +274,7 @@ module afu_tb;
   int marks_sent = 0;
   longint unsigned mark_cycle[int];
 
-  beat_t sent_1 = '0;
-  beat_t sent_2 = '0;
+  beat_t sent[STREAM_LATENCY] = '{default: '0};  // sent[0] is the last beat driven
   int driven = 0;
   int core_reset_age = 0;       // core cycles since rst_n was last seen low
   bit core_reset_low = 1'b1;
@@ -455,31 +530,33 @@ module afu_tb;
   endfunction
 
   // STREAM AND IMAGE CHECKS
-  // eo_ must repeat wi_ from two cycles earlier. The markers may be low for a few
-  // cycles after rst_n rises, while the reset synchronizer and the two register rows
+  // eo_ must repeat wi_ from STREAM_LATENCY cycles earlier. The markers may be low for
+  // a few cycles after rst_n rises, while the reset synchronizer and the register rows
   // refill.
   function automatic void check_stream();
     logic [2:0] control = {eo_valid, eo_sop, eo_eod};
-    logic [2:0] want = {sent_2.valid, sent_2.sop, sent_2.eod};
+    beat_t due = sent[STREAM_LATENCY - 1];
+    logic [2:0] want = {due.valid, due.sop, due.eod};
     core_reset_held = !rst_n && core_reset_low;
     core_reset_low = !rst_n;
     if (!rst_n)
       core_reset_age = 0;
     else if (core_reset_age < 1000)
       core_reset_age++;
-    if (driven < 2)
+    if (driven < STREAM_LATENCY)
       return;
-    if ({eo_i, eo_q} !== {sent_2.i, sent_2.q})
-      fail($sformatf("eo_i/eo_q are %h/%h, wi_i/wi_q two cycles earlier were %h/%h",
-                     eo_i, eo_q, sent_2.i, sent_2.q));
+    if ({eo_i, eo_q} !== {due.i, due.q})
+      fail($sformatf("eo_i/eo_q are %h/%h, wi_i/wi_q %0d cycles earlier were %h/%h",
+                     eo_i, eo_q, STREAM_LATENCY, due.i, due.q));
     if (core_reset_held) begin
       if (control !== 3'b000)
         fail($sformatf("eo_valid/eo_sop/eo_eod are %b in core reset", control));
-    end else if (core_reset_age <= 6) begin
+    end else if (core_reset_age <= STREAM_LATENCY + 4) begin
       if (control !== 3'b000 && control !== want)
         fail($sformatf("eo_valid/eo_sop/eo_eod are %b after core reset, wi_ gave %b", control, want));
     end else if (control !== want) begin
-      fail($sformatf("eo_valid/eo_sop/eo_eod are %b, wi_ two cycles earlier gave %b", control, want));
+      fail($sformatf("eo_valid/eo_sop/eo_eod are %b, wi_ %0d cycles earlier gave %b", control,
+                     STREAM_LATENCY, want));
     end
   endfunction
 
@@ -530,8 +607,9 @@ module afu_tb;
     wi_i = beat.i;
     wi_q = beat.q;
     scan_in = 8'(random32());
-    sent_2 = sent_1;
-    sent_1 = beat;
+    for (int n = STREAM_LATENCY - 1; n > 0; n--)
+      sent[n] = sent[n - 1];
+    sent[0] = beat;
     driven++;
   endfunction
 
@@ -581,6 +659,14 @@ module afu_tb;
   int access_cycles = 0;
   logic [31:0] id_value = '0;
   int lanes = 0;
+  bit host_on_clk = 1'b0;  // the host follows clk, as in test mode
+
+  task automatic host_edge();
+    if (host_on_clk)
+      @(negedge clk);
+    else
+      @(negedge reg_clk);
+  endtask
 
   // Between transfers the address and data lines carry noise.
   always @(negedge reg_clk) begin
@@ -598,10 +684,10 @@ module afu_tb;
                             input bit immediate, input bit hold);
     int waited = 0;
     while (host_busy)
-      @(negedge reg_clk);
+      host_edge();
     host_busy = 1'b1;
     if (!immediate)
-      @(negedge reg_clk);
+      host_edge();
     rp_write = write;
     rp_addr = address;
     rp_wdata = data;
@@ -611,7 +697,7 @@ module afu_tb;
     access_dropped = 1'b0;
     access_data = '0;
     forever begin
-      @(negedge reg_clk);
+      host_edge();
       waited++;
       if (rp_req && rp_ack === 1'b1 && reg_rst_n) begin
         access_acked = 1'b1;
@@ -626,7 +712,7 @@ module afu_tb;
       if (!rp_req && rp_ack === 1'b0 && reg_rst_n)
         break;
       if (waited >= reg_timeout) begin
-        fail($sformatf("register %s of 0x%02h: rp_ack %s after %0d reg_clk cycles",
+        fail($sformatf("register %s of 0x%02h: rp_ack %s after %0d host cycles",
                        access_kind(write), address, rp_req ? "never rose" : "stays high", waited));
         rp_req = 1'b0;
         break;
@@ -736,7 +822,8 @@ module afu_tb;
 
   // A negative expectation leaves that field unchecked.
   task automatic check_status(input string what, input int done, input int armed, input int capture,
-                              input int processing, input int held, input int dwells);
+                              input int processing, input int held, input int dwells,
+                              input int overrun = 0);
     logic [31:0] status;
     read_reg(ADDR_STATUS, status);
     check_field(what, "DONE", int'(status[DONE]), done);
@@ -744,20 +831,25 @@ module afu_tb;
     check_field(what, "CAPTURE", int'(status[CAPTURE]), capture);
     check_field(what, "PROCESS", int'(status[PROCESS]), processing);
     check_field(what, "ARM_HELD", int'(status[ARM_HELD]), held);
-    check_field(what, "OVERRUN", int'(status[OVERRUN]), 0);
+    check_field(what, "OVERRUN", int'(status[OVERRUN]), overrun);
     check_field(what, "DWELLS", int'(status[15:8]), dwells);
     if (status[31:0] & ~(CASE_FIELDS | 32'h0000_FF5F))
       fail($sformatf("%s: STATUS 0x%08h has unlisted bits set", what, status));
   endtask
 
-  task automatic check_case_registers(input case_t source, input string what);
+  // Only the PRESENT bits in fixed_present are compared.
+  task automatic check_case_registers(input case_t source, input string what,
+                                      input logic [31:0] fixed_present = 32'hFFFF_FFFF);
     logic [31:0] value;
     read_reg(ADDR_STATUS, value);
     if ((value & CASE_FIELDS) !== source.status)
-      fail($sformatf("%s: STATUS PULSES %0d SHORT %0d EXTRA %0d, model %0d %0d %0d", what,
-                     value[21:16], value[5], value[31:24], source.status[21:16], source.status[5],
-                     source.status[31:24]));
-    expect_reg(ADDR_PRESENT, source.present, {what, ", PRESENT"});
+      fail($sformatf("%s: STATUS PULSES %0d SHORT %0d OVERRUN %0d EXTRA %0d, model %0d %0d %0d %0d",
+                     what, value[21:16], value[5], value[6], value[31:24], source.status[21:16],
+                     source.status[5], source.status[6], source.status[31:24]));
+    read_reg(ADDR_PRESENT, value);
+    if ((value & fixed_present) !== (source.present & fixed_present))
+      fail($sformatf("%s: PRESENT reads 0x%08h, model 0x%08h in bits 0x%08h", what, value,
+                     source.present, fixed_present));
     for (int n = 0; n < 8; n++) begin
       read_reg(ADDR_SHIFT0 + 8'(4 * n), value);
       for (int j = 0; j < 4; j++) begin
@@ -968,10 +1060,11 @@ module afu_tb;
     check_done_pin(1'b1, "shift_limits done");
   endtask
 
-  // SHORT PROFILES, A STRAY wi_eod AND A DWELL WITHOUT wi_eod
+  // SHORT PROFILES, A STRAY wi_eod, A DWELL WITHOUT wi_eod AND OVERRUNS
   task automatic run_profiles();
     case_t short_case;
     case_t open_case;
+    case_t crowded_case;
     int mark_sop;
     int mark_last;
     watchdog_ns = 1.5e6;
@@ -1019,6 +1112,22 @@ module afu_tb;
     wait_image_done(60000);
     check_status("no_eod done", 1, 0, 0, 0, 0, 2);
     check_case_registers(open_case, "no_eod");
+    background_on = 1'b0;
+    wait_stream_idle();
+
+    // Back-to-back profiles of 130 samples at gate 0. Pulses 2 and 3 overrun, and only
+    // PRESENT bits 0 to 3 are fixed.
+    load_case("overrun", "", crowded_case);
+    write_gate_and_fraction(crowded_case);
+    spacing = 130;
+    gap_percent = 0;
+    arm_and_push(crowded_case, mark_sop, mark_last);
+    spacing = 1120 / lanes;
+    wait_mark(mark_last);
+    background_on = 1'b1;
+    wait_image_done(60000);
+    check_status("overrun done", 1, 0, 0, 0, 0, 3, 1);
+    check_case_registers(crowded_case, "overrun", 32'h0000_000F);
   endtask
 
   // 38 PROFILES
@@ -1067,6 +1176,28 @@ module afu_tb;
         fail($sformatf("register map after writing ones: 0x%02h reads 0x%08h, expected 0x%08h",
                        address, value, want));
     end
+  endtask
+
+  // TEST MODE
+  // With test_mode high and scan_en low the front end runs on clk. Accesses are driven
+  // from clk with reg_clk stopped, after both resets.
+  task automatic check_test_mode_access();
+    @(negedge clk);
+    #(1.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    test_mode = 1'b1;
+    reg_clock_running = 1'b0;
+    host_on_clk = 1'b1;
+    #(RESET_NS);
+    @(negedge clk);
+    #(1.0);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    expect_reg(ADDR_ID, id_value, "test mode, ID");
+    write_reg(ADDR_GATE, 32'h0000_0A5C);
+    expect_reg(ADDR_GATE, 32'h0000_0A5C, "test mode, GATE");
+    expect_reg(ADDR_STATUS, 32'h0, "test mode after the resets, STATUS");
   endtask
 
   // DWELL CONTROL
@@ -1185,6 +1316,7 @@ module afu_tb;
     write_reg(ADDR_CTRL, CTRL_ARM | CTRL_CLEAR_DONE);
     check_status("ARM and CLEAR_DONE together", 0, 1, 0, 0, 0, 2);
     check_done_pin(1'b0, "ARM and CLEAR_DONE together");
+    check_test_mode_access();
   endtask
 
   // CONTINUOUS DWELLS AND BACKPRESSURE
@@ -1466,6 +1598,28 @@ module afu_tb;
     check_case_registers(middle, "midstream under register-port resets");
   endtask
 
+  // The core reset is released through two flops, so after rst_n rises the third clk
+  // edge is the first to take wi_valid, and eo_valid shows it STREAM_LATENCY - 1 edges
+  // later.
+  task automatic check_core_release();
+    repeat (40)
+      push_beat(1'b1, 1'b0, 1'b0, noise_sample(), 0);
+    wait_cycles(2);
+    #(1.0);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    @(negedge clk);
+    #(1.0);
+    rst_n = 1'b1;
+    for (int edges = 1; edges <= STREAM_LATENCY + 2; edges++) begin
+      @(negedge clk);
+      if (eo_valid !== (edges == STREAM_LATENCY + 2))
+        fail($sformatf("eo_valid is %b after clk edge %0d from the release of rst_n, with wi_valid high",
+                       eo_valid, edges));
+    end
+    wait_stream_idle();
+  endtask
+
   // Core resets in every cycle of reads and writes, then in the middle of a capture and
   // of a read-out, each followed by an access in the first cycle after it.
   task automatic run_reset_core();
@@ -1476,6 +1630,7 @@ module afu_tb;
     watchdog_ns = 1.5e6;
     start_up();
     gap_percent = 5;
+    check_core_release();
     measure_transfer();
     background_on = 1'b1;
     sweep_core_reset(1'b1);

@@ -130,7 +130,8 @@ def write_case(name, gate, fraction, profiles, result, eod=True, image=True, dat
     """setup.hex and lengths.hex always, gate.hex and image.hex unless another case holds them."""
     folder = os.path.join(OUT, name)
     os.makedirs(folder, exist_ok=True)
-    status = result["pulses"] << 16 | result["extra"] << 24 | result["short"] << 5
+    status = (result["pulses"] << 16 | result["extra"] << 24 | result["short"] << 5
+              | result["overrun"] << 6)
     shift_words = []
     for word in range(8):
         value = 0
@@ -140,7 +141,8 @@ def write_case(name, gate, fraction, profiles, result, eod=True, image=True, dat
     setup = [gate, fraction, len(profiles), int(eod), status, result["present"]] + shift_words
     setup.append(int(image))
     notes = ["gate", "fraction", "profiles", "wi_eod on the last profile",
-             "STATUS pulses, short and extra", "PRESENT"] + ["SHIFT%d" % n for n in range(8)]
+             "STATUS pulses, short, overrun and extra", "PRESENT"]
+    notes += ["SHIFT%d" % n for n in range(8)]
     notes.append("image given")
     write_hex(os.path.join(folder, "setup.hex"), setup, 8, notes)
     write_hex(os.path.join(folder, "lengths.hex"), [len(profile) for profile in profiles], 4)
@@ -261,6 +263,28 @@ def small_dwell(name, gate, fraction, count, eod=True, image=True, last_ends_gat
     write_case(name, gate, fraction, profiles, result, eod=eod, image=image)
 
 
+def overrun():
+    rng = random.Random("%d overrun" % SEED)
+    gate, fraction = 0, 48
+    # Back-to-back profiles of 130 samples. Pulses 2 and 3 find their envelope halves
+    # still held by pulses 0 and 1 and overrun, and their returns must not reach the
+    # image. Whether pulses 4 to 7 are captured depends on the alignment speed, so they
+    # are zero in the gate, which gives the same image and shifts either way.
+    lengths = [130] * 8
+    shifts = [0, 3, -2, 5]
+    scatterers = [(24, 7000, 0, 0.4), (51, 3500, 2, 1.7), (77, 9000, -3, 2.9),
+                  (103, 5000, 1, 5.0)]
+    profiles = scene(rng, gate, lengths[:4], scatterers, shifts, random_phases(rng, 4), 150)
+    profiles += [[(0, 0)] * length for length in lengths[4:]]
+    result = model.process_dwell(profiles, gate, fraction, absent=(2, 3))
+    require(result["shifts"][1] == 3, "overrun: pulse 1 is not shifted by 3")
+    sparse = model.process_dwell(profiles, gate, fraction, absent=range(2, 8))
+    require(sparse["image"] == result["image"] and sparse["shifts"] == result["shifts"]
+            and sparse["short"] == result["short"],
+            "overrun: pulses 4 to 7 change the dwell")
+    write_case("overrun", gate, fraction, profiles, result)
+
+
 def main():
     workload()
     full_scale()
@@ -272,6 +296,7 @@ def main():
     small_dwell("control_d", 150, 0, 5, image=False, last_ends_gate=True)
     small_dwell("control_c", 250, 100, 6)
     small_dwell("midstream", 64, 32, 4)
+    overrun()
 
 
 if __name__ == "__main__":
