@@ -90,9 +90,26 @@ module afu_tb;
   wire [7:0] scan_out;
 
 `ifdef AFU_ROW_BENCH
-  // The row is tested through instance 0 and its stream ports. Instances 1 to 3 are
-  // never armed and only pass the stream on.
+  // The bench drives the south ports of one instance of the row (+instance=N) and the
+  // row's stream ports. The other instances are never requested and only pass the
+  // stream on.
   localparam int STREAM_LATENCY = 8;  // two cycles in each of four instances
+
+  int tested = 0;
+  wire [15:0] row_res_data [4];
+  wire [3:0] row_res_valid;
+  wire [3:0] row_rp_ack;
+  wire [31:0] row_rp_rdata [4];
+  wire [3:0] row_rp_done;
+  wire [7:0] row_scan_out [4];
+
+  initial begin
+    void'($value$plusargs("instance=%d", tested));
+    if (tested < 0 || tested > 3) begin
+      $display("BENCH FAIL no instance %0d in the row", tested);
+      $finish;
+    end
+  end
 
   afu_row dut (
     .clk          (clk),
@@ -109,57 +126,64 @@ module afu_tb;
     .eo_valid     (eo_valid),
     .eo_sop       (eo_sop),
     .eo_eod       (eo_eod),
-    .i0_res_data  (res_data),
-    .i0_res_valid (res_valid),
-    .i0_res_ready (res_ready),
-    .i0_rp_req    (rp_req),
+    .i0_res_data  (row_res_data[0]),
+    .i0_res_valid (row_res_valid[0]),
+    .i0_res_ready (tested == 0 ? res_ready : 1'b1),
+    .i0_rp_req    (tested == 0 ? rp_req : 1'b0),
     .i0_rp_write  (rp_write),
     .i0_rp_addr   (rp_addr),
     .i0_rp_wdata  (rp_wdata),
-    .i0_rp_ack    (rp_ack),
-    .i0_rp_rdata  (rp_rdata),
-    .i0_rp_done   (rp_done),
-    .i0_scan_in   (scan_in),
-    .i0_scan_out  (scan_out),
-    .i1_res_data  (),
-    .i1_res_valid (),
-    .i1_res_ready (1'b1),
-    .i1_rp_req    (1'b0),
-    .i1_rp_write  (1'b0),
-    .i1_rp_addr   (8'h00),
-    .i1_rp_wdata  (32'h0000_0000),
-    .i1_rp_ack    (),
-    .i1_rp_rdata  (),
-    .i1_rp_done   (),
-    .i1_scan_in   (8'h00),
-    .i1_scan_out  (),
-    .i2_res_data  (),
-    .i2_res_valid (),
-    .i2_res_ready (1'b1),
-    .i2_rp_req    (1'b0),
-    .i2_rp_write  (1'b0),
-    .i2_rp_addr   (8'h00),
-    .i2_rp_wdata  (32'h0000_0000),
-    .i2_rp_ack    (),
-    .i2_rp_rdata  (),
-    .i2_rp_done   (),
-    .i2_scan_in   (8'h00),
-    .i2_scan_out  (),
-    .i3_res_data  (),
-    .i3_res_valid (),
-    .i3_res_ready (1'b1),
-    .i3_rp_req    (1'b0),
-    .i3_rp_write  (1'b0),
-    .i3_rp_addr   (8'h00),
-    .i3_rp_wdata  (32'h0000_0000),
-    .i3_rp_ack    (),
-    .i3_rp_rdata  (),
-    .i3_rp_done   (),
-    .i3_scan_in   (8'h00),
-    .i3_scan_out  (),
+    .i0_rp_ack    (row_rp_ack[0]),
+    .i0_rp_rdata  (row_rp_rdata[0]),
+    .i0_rp_done   (row_rp_done[0]),
+    .i0_scan_in   (tested == 0 ? scan_in : 8'h00),
+    .i0_scan_out  (row_scan_out[0]),
+    .i1_res_data  (row_res_data[1]),
+    .i1_res_valid (row_res_valid[1]),
+    .i1_res_ready (tested == 1 ? res_ready : 1'b1),
+    .i1_rp_req    (tested == 1 ? rp_req : 1'b0),
+    .i1_rp_write  (rp_write),
+    .i1_rp_addr   (rp_addr),
+    .i1_rp_wdata  (rp_wdata),
+    .i1_rp_ack    (row_rp_ack[1]),
+    .i1_rp_rdata  (row_rp_rdata[1]),
+    .i1_rp_done   (row_rp_done[1]),
+    .i1_scan_in   (tested == 1 ? scan_in : 8'h00),
+    .i1_scan_out  (row_scan_out[1]),
+    .i2_res_data  (row_res_data[2]),
+    .i2_res_valid (row_res_valid[2]),
+    .i2_res_ready (tested == 2 ? res_ready : 1'b1),
+    .i2_rp_req    (tested == 2 ? rp_req : 1'b0),
+    .i2_rp_write  (rp_write),
+    .i2_rp_addr   (rp_addr),
+    .i2_rp_wdata  (rp_wdata),
+    .i2_rp_ack    (row_rp_ack[2]),
+    .i2_rp_rdata  (row_rp_rdata[2]),
+    .i2_rp_done   (row_rp_done[2]),
+    .i2_scan_in   (tested == 2 ? scan_in : 8'h00),
+    .i2_scan_out  (row_scan_out[2]),
+    .i3_res_data  (row_res_data[3]),
+    .i3_res_valid (row_res_valid[3]),
+    .i3_res_ready (tested == 3 ? res_ready : 1'b1),
+    .i3_rp_req    (tested == 3 ? rp_req : 1'b0),
+    .i3_rp_write  (rp_write),
+    .i3_rp_addr   (rp_addr),
+    .i3_rp_wdata  (rp_wdata),
+    .i3_rp_ack    (row_rp_ack[3]),
+    .i3_rp_rdata  (row_rp_rdata[3]),
+    .i3_rp_done   (row_rp_done[3]),
+    .i3_scan_in   (tested == 3 ? scan_in : 8'h00),
+    .i3_scan_out  (row_scan_out[3]),
     .test_mode    (test_mode),
     .scan_en      (scan_en)
   );
+
+  assign res_data = row_res_data[tested];
+  assign res_valid = row_res_valid[tested];
+  assign rp_ack = row_rp_ack[tested];
+  assign rp_rdata = row_rp_rdata[tested];
+  assign rp_done = row_rp_done[tested];
+  assign scan_out = row_scan_out[tested];
 `else
   localparam int STREAM_LATENCY = 2;
 
