@@ -53,7 +53,7 @@ check-model:
 
 # SIGN-OFF ON EVERY LANDING
 # Each signoff run empties its --out folder, so every one has its own.
-.PHONY: ci lock function-afu function-row early-afu early-row faults-afu
+.PHONY: ci ci-flow lock function-afu function-row early-afu early-row faults-afu
 
 lock:
 	signoff lock
@@ -62,7 +62,7 @@ function-afu:
 	signoff run signoff/afu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/afu.function
 
 function-row:
-	signoff run signoff/afu_row.toml --only lock,design,bench -j 4 --out build/signoff/afu_row.function
+	signoff run signoff/afu_row.toml --only lock,design,bench,mutants -j 3 --out build/signoff/afu_row.function
 
 early-afu: place
 	signoff run signoff/afu.toml --early $(AFU_RESULTS)/3_place.odb --out build/signoff/afu.early
@@ -73,5 +73,11 @@ faults-afu: place
 early-row: row-synth
 	signoff run signoff/afu_row.toml --early build/afu_row/synth.v --out build/signoff/afu_row.early
 
-ci: check-model lock function-afu function-row place check-floorplan early-afu faults-afu early-row
+# The function checks and the flow run side by side: 4 + 3 + 8 threads.
+ci: check-model lock
+	$(MAKE) --no-print-directory -j3 --output-sync=target function-afu function-row ci-flow
 	@echo "ci: every step passed"
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan early-afu faults-afu early-row
