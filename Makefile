@@ -78,6 +78,7 @@ ci: check-model lock
 	$(MAKE) --no-print-directory -j3 --output-sync=target function-afu function-row ci-flow
 	@echo "ci: every step passed"
 
+# The ORFS makefile is not safe to run in parallel, so the flow goes one job at a time.
 ci-flow:
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan early-afu faults-afu early-row
+	$(MAKE) --no-print-directory -j1 place
+	$(MAKE) --no-print-directory -j1 check-floorplan early-afu faults-afu early-row
