@@ -33,6 +33,43 @@ check-floorplan:
 	AFU_PLACED_DB=$(AFU_RESULTS)/3_place.odb \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# CLOCK TREE AND ROUTING OF AFU
+# These stages run in a folder of their own, from a copy of the placed database.
+CTS_BUILD = $(CURDIR)/build/afu_cts
+CTS_RESULTS = $(CTS_BUILD)/results/ihp-sg13g2/afu/base
+CTS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(CTS_BUILD) NUM_CORES=$(NUM_CORES)
+AFU_SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+.PHONY: cts check-clock-tree global-route route
+
+cts: place
+	$(MAKE) --no-print-directory $(CTS_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory check-clock-tree
+
+$(CTS_RESULTS)/4_cts.odb: $(AFU_RESULTS)/3_place.odb flow/scripts/cts_prepare.tcl flow/scripts/cts_post.tcl \
+                          flow/scripts/clock_latency.tcl
+	mkdir -p $(CTS_RESULTS)
+	cp $(AFU_RESULTS)/3_place.odb $(AFU_RESULTS)/3_place.sdc $(CTS_RESULTS)/
+	$(CTS_FLOW) do-cts
+
+check-clock-tree:
+	AFU_CLOCK_DB=$(CTS_RESULTS)/4_cts.odb AFU_SDC=constraints/afu_func.sdc AFU_LIBERTY="$(AFU_SLOW_LIBERTY)" \
+	AFU_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl AFU_SCRIPTS=$(CURDIR)/flow/scripts \
+	openroad -exit -no_init scripts/check_clock_tree.tcl
+
+global-route: cts
+	$(MAKE) --no-print-directory $(CTS_RESULTS)/5_1_grt.odb
+
+$(CTS_RESULTS)/5_1_grt.odb: $(CTS_RESULTS)/4_cts.odb flow/scripts/fastroute.tcl flow/scripts/global_route_report.tcl
+	$(CTS_FLOW) do-5_1_grt
+
+# Detailed routing is worth its run time only once global routing has no overflow and timing is
+# nearly met there.
+route: global-route
+	$(CTS_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 # ROW
 .PHONY: row-synth
 

@@ -39,3 +39,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - \-
      - 733,128
      - `r01 <r01_placed/README.rst>`_
+   * - r02
+     - with this record
+     - clock tree; global route stopped in antenna repair
+     - -0.405 (-0.261 at global route)
+     - -1.157
+     - +0.100
+     - 0
+     - \-
+     - \-
+     - `r02 <r02_clock_tree/README.rst>`_

@@ -68,3 +68,20 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(AFU_SCRIPTS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(AFU_SCRIPTS)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on the tree too, so leaf clusters stay at 8 and the trunk is
+# buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_SNAPSHOTS = 1
+export PRE_CTS_TCL = $(AFU_SCRIPTS)/cts_prepare.tcl
+export AFU_INSERTION_MIDDLE = 2.4
+export AFU_SRAM_LEAD = 0.8
+# Timing is repaired in our own hook, after the root delays and the SRAM branch and with the port
+# budgets measured on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(AFU_SCRIPTS)/cts_post.tcl
+
+# GLOBAL ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(AFU_SCRIPTS)/global_route_report.tcl

@@ -45,9 +45,10 @@ The worst setup path runs from a lane's partial-product register to a lag
 accumulator of the correlator (``u_focus/g_two.g_lane[1].u_lane/partial[105]``
 to ``u_align/u_correlator/g_group[0].g_lag[6].g_used.total[35]``). Of its
 8.1 ns, about 4 ns is a string of 40 ``rebuffer`` cells that timing repair
-put on the lane side. The placement hook removes rebuffers that feed only
-another rebuffer (77 here) and repairs again, but this string has side
-loads and survives. The logic itself is the last add of the partial
+put on the lane side. The placement hook is meant to remove rebuffers that
+feed only another rebuffer and repair again. It reports 77, but it passes
+names with escaped brackets to ``remove_buffers``, which does not find the
+lanes' cells (found in r02), so this string survives. The logic itself is the last add of the partial
 products followed by the 38-bit accumulate, which the correlator takes two
 cycles after its operands.
 
@@ -59,7 +60,7 @@ Hold is not repaired at placement on purpose.
 Next
 ----
 
-- Widen the rebuffer removal to strings with side loads, or register the
+- Pass instances rather than names to ``remove_buffers``, or register the
   partial-product sum in the lane and give the correlator its products
   three cycles after the operands. The second is an RTL change to the lane
   and correlator and goes with the next RTL round.
