@@ -386,7 +386,9 @@ and fix-up              ~130                128 REF writes; 64 reads and 64
 ======================  ==================  ==================================
 
 The correlation runs 17 lags on the 4 x LANES lane multipliers: lags -8 to
--1, then 0 to 7, then +8, so three cycles a bin. It starts at the pulse's
+-1, then 0 to 7, then +8, so three cycles a bin. A lent multiplier returns
+its product three cycles after the operands, from a register in the lane, and
+the correlator adds it to a lag accumulator in the next cycle. It starts at the pulse's
 first gate sample and follows the capture through the count of envelope
 words written, so a profile cut short by the next ``wi_sop`` does not delay
 the next one. The energy accumulation and the fix-up of pulse p run during

@@ -43,9 +43,9 @@ module afu_correlator #(
   reg [6:0]  bin;
   reg [2:0]  phase;
   reg [4:0]  rank;
-  reg [2:0]  tag_valid;
-  reg [8:0]  tag_phase;
-  reg [2:0]  tag_first;
+  reg [3:0]  tag_valid;
+  reg [11:0] tag_phase;
+  reg [3:0]  tag_first;
   reg        done_pulse;
   reg [4:0]  best_lag;
   reg [37:0] best;
@@ -120,7 +120,7 @@ module afu_correlator #(
             end
           end
         DRAIN:
-          if (tag_valid == 3'd0) begin
+          if (tag_valid == 4'd0) begin
             state <= PICK;
             rank  <= 5'd0;
           end
@@ -140,19 +140,19 @@ module afu_correlator #(
   // PRODUCT TAGS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_valid <= 3'd0;
-      tag_phase <= 9'd0;
-      tag_first <= 3'd0;
+      tag_valid <= 4'd0;
+      tag_phase <= 12'd0;
+      tag_first <= 4'd0;
     end else begin
-      tag_valid <= {tag_valid[1:0], issue};
-      tag_phase <= {tag_phase[5:0], phase};
-      tag_first <= {tag_first[1:0], ~some_bins};
+      tag_valid <= {tag_valid[2:0], issue};
+      tag_phase <= {tag_phase[8:0], phase};
+      tag_first <= {tag_first[2:0], ~some_bins};
     end
   end
 
-  wire       product_valid = tag_valid[2];
-  wire [2:0] product_phase = tag_phase[8:6];
-  wire       product_first = tag_first[2];
+  wire       product_valid = tag_valid[3];
+  wire [2:0] product_phase = tag_phase[11:9];
+  wire       product_first = tag_first[3];
 
   // CLOCK GATES
   wire busy = (state != IDLE);

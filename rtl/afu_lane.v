@@ -8,7 +8,7 @@ module afu_lane (
   input          aln_sel,
   input  [63:0]  aln_x,
   input  [63:0]  aln_y,
-  output [127:0] aln_prod,  // two cycles after the operands
+  output [127:0] aln_prod,  // three cycles after the operands
 
   // complex operands from the focus sequencer, {I[31:16], Q[15:0]}
   input          load,
@@ -146,8 +146,15 @@ module afu_lane (
 
       wire [31:0] high = {partial[48*m + 24 +: 24], 8'd0};
       wire [31:0] low = {{8{partial[48*m + 23]}}, partial[48*m +: 24]};
+      reg  [31:0] product_q;
 
-      assign aln_prod[32*m +: 32] = high + low;
+      // The lent product is registered here, so that the correlator's
+      // accumulate starts from a register next to it and not from the
+      // partial products of a lane across the block.
+      always @(posedge gclk)
+        product_q <= high + low;
+
+      assign aln_prod[32*m +: 32] = product_q;
     end
   endgenerate
 

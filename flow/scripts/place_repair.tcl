@@ -7,8 +7,9 @@ detailed_placement
 # REBUFFER CHAINS
 # repair_timing strings dozens of rebuffer cells on a side path here, stacked at one point, and
 # legalization spreads them into a nanosecond of delay. Every rebuffer that feeds or is fed by
-# another is removed, and the path is repaired again. remove_buffers strips every buffer when
-# given no name, so it runs only with a list.
+# another is removed, and the path is repaired again. The cells go to the resizer as instances:
+# remove_buffers reads its arguments as patterns, in which the escaped brackets of the lanes'
+# names match nothing, and with nothing matched it strips every buffer.
 set block [ord::get_db_block]
 set chained {}
 foreach inst [$block getInsts] {
@@ -21,12 +22,16 @@ foreach inst [$block getInsts] {
     if {![$pin isOutputSignal]} { lappend loads [[$pin getInst] getName] }
   }
   if {$fed_by_chain || ([llength $loads] == 1 && [string match *rebuffer* [lindex $loads 0]])} {
-    lappend chained [$inst getName]
+    set found [sta::find_instance [$inst getName]]
+    if {$found eq "NULL" || $found eq ""} {
+      utl::error FLW 902 "Rebuffer [$inst getName] is not found in the timing network."
+    }
+    lappend chained $found
   }
 }
 utl::info FLW 901 "Removing [llength $chained] chained rebuffer cells."
 if {[llength $chained]} {
-  remove_buffers {*}$chained
+  rsz::remove_buffers_cmd $chained
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
   detailed_placement
