@@ -7,21 +7,52 @@ AFU_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pl
            $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 AFU_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(AFU_BUILD) NUM_CORES=$(NUM_CORES)
+AFU_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/afu.json)
+
+# STAGE INPUTS
+# Each stage depends on a stamp that changes only with the content of its inputs (the scripts it
+# runs and its own sections of the settings), so a fresh checkout reruns nothing that is built.
+STAMPS = $(CURDIR)/build/stamps
+SETTINGS = flow/afu/config.mk
+HOOKS = flow/scripts
+INPUTS_synth = $(AFU_RTL) designs/afu.json constraints/afu_flow.sdc constraints/afu_func.sdc \
+               $(SETTINGS)\#DESIGN $(SETTINGS)\#LIBRARIES $(SETTINGS)\#SYNTHESIS \
+               $(HOOKS)/cells_by_module.tcl $(HOOKS)/hierarchy.tcl
+INPUTS_floorplan = $(SETTINGS)\#FLOORPLAN $(SETTINGS)\#ROUTING\ LAYERS \
+                   $(addprefix $(HOOKS)/,outline.tcl arrangement.tcl scan_replace.tcl pins.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl)
+INPUTS_place = $(SETTINGS)\#PLACEMENT \
+               $(addprefix $(HOOKS)/,global_place_post.tcl scan_stitch.tcl hierarchy.tcl place_checks.tcl place_repair.tcl \
+               place_report.tcl fastroute.tcl pins.tcl write_def.tcl placed_image.py)
+INPUTS_cts = $(SETTINGS)\#CLOCK\ TREE $(addprefix $(HOOKS)/,cts_prepare.tcl cts_post.tcl clock_latency.tcl arrangement.tcl)
+INPUTS_grt = $(SETTINGS)\#GLOBAL\ ROUTING $(addprefix $(HOOKS)/,fastroute.tcl global_route_report.tcl clock_latency.tcl)
+INPUTS_route = $(SETTINGS)\#FINISHING
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/afu_%.sum: FORCE
+	@python3 scripts/content_stamp.py $@ $(INPUTS_$*)
 
 # FLOW OF AFU
 .PHONY: synth floorplan place check-floorplan
 
-synth:
-	$(AFU_FLOW) synth
+synth: $(AFU_RESULTS)/1_synth.odb
+
+$(AFU_RESULTS)/1_synth.odb: $(STAMPS)/afu_synth.sum
+	$(AFU_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	RESULTS_DIR=$(AFU_RESULTS) AFU_SCRIPTS=$(CURDIR)/flow/scripts DESIGN_NAME=afu \
 	AFU_CELL_REPORT=$(AFU_BUILD)/cells_by_module.txt \
 	openroad -exit -no_init flow/scripts/cells_by_module.tcl
 
-floorplan: synth
-	$(AFU_FLOW) floorplan
+floorplan: $(AFU_RESULTS)/2_floorplan.odb
 
-place: floorplan
-	$(AFU_FLOW) place
+$(AFU_RESULTS)/2_floorplan.odb: $(AFU_RESULTS)/1_synth.odb $(STAMPS)/afu_floorplan.sum
+	$(AFU_FLOW) do-floorplan
+
+place: $(AFU_RESULTS)/3_place.odb
+
+$(AFU_RESULTS)/3_place.odb: $(AFU_RESULTS)/2_floorplan.odb $(STAMPS)/afu_place.sum
+	$(AFU_FLOW) do-place
 	AFU_PLACED_DB=$(AFU_RESULTS)/3_place.odb AFU_DEF=$(AFU_BUILD)/afu_placed.def \
 	openroad -exit -no_init flow/scripts/write_def.tcl
 	AFU_DEF=$(AFU_BUILD)/afu_placed.def AFU_LEFS="$(AFU_LEFS)" AFU_IMAGE=$(AFU_BUILD)/afu_placed.png \
@@ -35,40 +66,56 @@ check-floorplan:
 
 # CLOCK TREE AND ROUTING OF AFU
 # These stages run in a folder of their own, from a copy of the placed database.
-CTS_BUILD = $(CURDIR)/build/afu_cts
-CTS_RESULTS = $(CTS_BUILD)/results/ihp-sg13g2/afu/base
-CTS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(CTS_BUILD) NUM_CORES=$(NUM_CORES)
+LAYOUT_BUILD = $(CURDIR)/build/afu_layout
+LAYOUT_RESULTS = $(LAYOUT_BUILD)/results/ihp-sg13g2/afu/base
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(LAYOUT_BUILD) NUM_CORES=$(NUM_CORES)
 AFU_SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
-.PHONY: cts check-clock-tree global-route route
+.PHONY: cts check-clock-tree global-route route final
 
-cts: place
-	$(MAKE) --no-print-directory $(CTS_RESULTS)/4_cts.odb
+cts: $(LAYOUT_RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory check-clock-tree
 
-$(CTS_RESULTS)/4_cts.odb: $(AFU_RESULTS)/3_place.odb flow/scripts/cts_prepare.tcl flow/scripts/cts_post.tcl \
-                          flow/scripts/clock_latency.tcl
-	mkdir -p $(CTS_RESULTS)
-	cp $(AFU_RESULTS)/3_place.odb $(AFU_RESULTS)/3_place.sdc $(CTS_RESULTS)/
-	$(CTS_FLOW) do-cts
+$(LAYOUT_RESULTS)/4_cts.odb: $(AFU_RESULTS)/3_place.odb $(STAMPS)/afu_cts.sum
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(AFU_RESULTS)/3_place.odb $(AFU_RESULTS)/3_place.sdc $(LAYOUT_RESULTS)/
+	$(LAYOUT_FLOW) do-cts
 
 check-clock-tree:
-	AFU_CLOCK_DB=$(CTS_RESULTS)/4_cts.odb AFU_SDC=constraints/afu_func.sdc AFU_LIBERTY="$(AFU_SLOW_LIBERTY)" \
+	AFU_CLOCK_DB=$(LAYOUT_RESULTS)/4_cts.odb AFU_SDC=constraints/afu_func.sdc AFU_LIBERTY="$(AFU_SLOW_LIBERTY)" \
 	AFU_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl AFU_SCRIPTS=$(CURDIR)/flow/scripts \
 	openroad -exit -no_init scripts/check_clock_tree.tcl
 
 global-route: cts
-	$(MAKE) --no-print-directory $(CTS_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/5_1_grt.odb
 
-$(CTS_RESULTS)/5_1_grt.odb: $(CTS_RESULTS)/4_cts.odb flow/scripts/fastroute.tcl flow/scripts/global_route_report.tcl
-	$(CTS_FLOW) do-5_1_grt
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMPS)/afu_grt.sum
+	$(LAYOUT_FLOW) do-5_1_grt
 
 # Detailed routing is worth its run time only once global routing has no overflow and timing is
 # nearly met there.
 route: global-route
-	$(CTS_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/5_route.odb
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(STAMPS)/afu_route.sum
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Density fill, the final database with its netlist, SPEF and report, and the merged GDS.
+final: route
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/6_final.gds
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_FLOW) do-finish do-gds
+
+# CHECKS OF THE FINAL LAYOUT
+.PHONY: check-layout
+
+check-layout:
+	AFU_FINAL=1 AFU_SETTINGS=flow/afu/config.mk AFU_FLOORPLAN_DB=$(AFU_RESULTS)/2_floorplan.odb \
+	AFU_PLACED_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # ROW
 .PHONY: row-synth
@@ -119,3 +166,4 @@ ci: check-model lock
 ci-flow:
 	$(MAKE) --no-print-directory -j1 place
 	$(MAKE) --no-print-directory -j1 check-floorplan early-afu faults-afu early-row
+include $(sort $(wildcard mk/*.mk))

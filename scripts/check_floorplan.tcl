@@ -11,6 +11,8 @@ set target_utilization 0.56
 set target_aspect 1.4
 set target_chains 8
 set target_layers {Metal2 Metal5}
+set target_stream_stages 2
+set final_utilization_limit 0.75
 
 # SETTINGS
 set settings [dict create]
@@ -203,6 +205,68 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "$message, [llength $off_chain] flops on no chain, such as [lindex $off_chain 0]"
 } else {
   pass $message
+}
+
+# FINAL LAYOUT
+# On the routed block the core must still be the floorplan's, the stream must cross in exactly two
+# register stages with only buffers between them, and the utilization must leave routing room.
+if {[info exists ::env(AFU_FINAL)]} {
+  set floorplan_core [[[$floorplan getChip] getBlock] getCoreArea]
+  set message "core [format %.2f [expr {[$core dx] / double($dbu)}]] x [format %.2f [expr {[$core dy] / double($dbu)}]] um"
+  if {[$core dx] != [$floorplan_core dx] || [$core dy] != [$floorplan_core dy]} {
+    fail "$message differs from the floorplan's"
+  } else {
+    pass "$message as at the floorplan"
+  }
+
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_fill_* [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
+  set message "utilization of the routed block [format %.3f $utilization] (cells and macros over the core, fillers apart), limit $final_utilization_limit"
+  if {$utilization > $final_utilization_limit} { fail $message } else { pass $message }
+
+  # Follows a net back through buffers and delay cells to the flop or port that drives it.
+  proc stream_source {net} {
+    while 1 {
+      foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} { return [list port [$port getName]] }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { return [list none {}] }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {[[$driver getMTerm] getName] ne "Q"} { return [list logic $master] }
+        return [list flop $inst]
+      }
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return [list logic $master] }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set wrong {}
+  set crossings 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match eo_* $name]} continue
+    incr crossings
+    set net [$bterm getNet]
+    set stages 0
+    while 1 {
+      lassign [stream_source $net] kind source
+      if {$kind ne "flop"} break
+      incr stages
+      set net [[$source findITerm D] getNet]
+    }
+    if {$kind ne "port" || $source ne [string map {eo_ wi_} $name] || $stages != $target_stream_stages} {
+      lappend wrong "$name from $kind $source after $stages stages"
+    }
+  }
+  set message "$crossings stream outputs each $target_stream_stages register stages from their own west pin"
+  if {[llength $wrong]} { fail "$message, not: [join $wrong {, }]" } else { pass $message }
 }
 
 if {$failures} {

@@ -3,8 +3,8 @@ design = "designs/afu.json"
 
 [files]
 synth = "build/afu/results/ihp-sg13g2/afu/base/1_2_yosys.v"
-odb = "build/afu/results/ihp-sg13g2/afu/base/6_final.odb"
-gds = "build/afu/results/ihp-sg13g2/afu/base/6_final.gds"
+odb = "build/afu_layout/results/ihp-sg13g2/afu/base/6_final.odb"
+gds = "build/afu_layout/results/ihp-sg13g2/afu/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

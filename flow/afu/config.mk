@@ -8,7 +8,7 @@ export DESIGN_NAME = afu
 export PLATFORM = ihp-sg13g2
 # The RTL list is design.json's, so that the flow and the bench read the same files.
 export VERILOG_FILES ?= $(addprefix $(AFU_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(AFU_ROOT)/designs/afu.json))
-export SDC_FILE = $(AFU_ROOT)/constraints/afu_func.sdc
+export SDC_FILE = $(AFU_ROOT)/constraints/afu_flow.sdc
 export AFU_SDC = $(SDC_FILE)
 
 # LIBRARIES
@@ -85,3 +85,15 @@ export POST_CTS_TCL = $(AFU_SCRIPTS)/cts_post.tcl
 
 # GLOBAL ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(AFU_SCRIPTS)/global_route_report.tcl
+# One round of antenna repair at global route takes most violations with jumpers and diodes; the
+# later rounds there reroute the whole block each time and took over half an hour for a handful.
+# What is left is repaired after detailed routing, where each round reroutes only what changed.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISHING
+# Filler cells only, without the decap cells, as the sign-off tool's notes for this kit advise
+# (signoff help closing).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The stage metrics are not read; each stage's own report hook writes what is kept.
+export SKIP_REPORT_METRICS = 1

@@ -78,7 +78,7 @@ PASS signs the design off.
 | `make sim` | the macro's bench in Verilator, every run |
 | `make synth`, `make floorplan`, `make place` | the `afu` flow into `build/afu` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make check-clock-tree`, `make global-route` | clock trees and global routing into `build/afu_cts` |
+| `make cts`, `make check-clock-tree`, `make global-route` | clock trees and global routing into `build/afu_layout` |
 | `python3 tests/make_cases.py` | regenerates the bench's vectors from the model |
 
 `build/` may be a link to a cache folder. CI (`.ci/run`) runs `make ci` on a
