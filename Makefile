@@ -26,6 +26,7 @@ INPUTS_place = $(SETTINGS)\#PLACEMENT \
 INPUTS_cts = $(SETTINGS)\#CLOCK\ TREE $(addprefix $(HOOKS)/,cts_prepare.tcl cts_post.tcl clock_latency.tcl arrangement.tcl)
 INPUTS_grt = $(SETTINGS)\#GLOBAL\ ROUTING $(addprefix $(HOOKS)/,fastroute.tcl global_route_report.tcl clock_latency.tcl)
 INPUTS_route = $(SETTINGS)\#FINISHING
+INPUTS_eco = $(SETTINGS)\#ECO $(addprefix $(HOOKS)/,eco.tcl clock_latency.tcl) constraints/afu_flow.sdc
 
 .PHONY: FORCE
 FORCE:
@@ -73,7 +74,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 AFU_SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
-.PHONY: cts check-clock-tree global-route route final
+.PHONY: cts check-clock-tree check-clock-tree-final global-route route eco final
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory check-clock-tree
@@ -85,6 +86,13 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(AFU_RESULTS)/3_place.odb $(STAMPS)/afu_cts.sum
 
 check-clock-tree:
 	AFU_CLOCK_DB=$(LAYOUT_RESULTS)/4_cts.odb AFU_SDC=constraints/afu_func.sdc AFU_LIBERTY="$(AFU_SLOW_LIBERTY)" \
+	AFU_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl AFU_SCRIPTS=$(CURDIR)/flow/scripts \
+	openroad -exit -no_init scripts/check_clock_tree.tcl
+
+# The same check on the final layout, with its extracted parasitics.
+check-clock-tree-final:
+	AFU_CLOCK_DB=$(FINAL_RESULTS)/6_final.odb AFU_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	AFU_SDC=constraints/afu_func.sdc AFU_LIBERTY="$(AFU_SLOW_LIBERTY)" \
 	AFU_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl AFU_SCRIPTS=$(CURDIR)/flow/scripts \
 	openroad -exit -no_init scripts/check_clock_tree.tcl
 
@@ -102,20 +110,57 @@ route: global-route
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(STAMPS)/afu_route.sum
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Density fill, the final database with its netlist, SPEF and report, and the merged GDS.
-final: route
-	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/6_final.gds
+# The ECO stage repairs the routed database with extracted parasitics into the flow variant eco,
+# which then gets density fill, the final database with its netlist, SPEF and report, and the
+# merged GDS.
+FINAL_RESULTS = $(LAYOUT_BUILD)/results/ihp-sg13g2/afu/eco
+ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco
 
-$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
-	$(LAYOUT_FLOW) do-finish do-gds
+eco: route
+	$(MAKE) --no-print-directory $(FINAL_RESULTS)/5_route.odb
+
+$(FINAL_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/afu_eco.sum
+	mkdir -p $(FINAL_RESULTS)
+	cp $(LAYOUT_RESULTS)/5_route.odb $(FINAL_RESULTS)/5_eco_in.odb
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_eco_in.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final: eco
+	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
+
+$(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/5_route.odb
+	$(ECO_FLOW) do-finish do-gds
 
 # CHECKS OF THE FINAL LAYOUT
 .PHONY: check-layout
 
 check-layout:
 	AFU_FINAL=1 AFU_SETTINGS=flow/afu/config.mk AFU_FLOORPLAN_DB=$(AFU_RESULTS)/2_floorplan.odb \
-	AFU_PLACED_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	AFU_PLACED_DB=$(FINAL_RESULTS)/6_final.odb \
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# SIGN-OFF OF BOTH LEVELS
+# Both levels are built to GDS and every check runs, own scripts included. A failed step does not
+# stop the next one, and the target fails at the end if any did. A SIGNOFF OPEN verdict (every miss
+# on the pending list) counts as passed here; only SIGNOFF PASS signs a level off.
+SIGNOFF_STEPS = final check-clock-tree-final check-layout check-scan-shift check-four-state views check-views \
+                signoff-afu row-final signoff-row check-flat-row
+.PHONY: signoff signoff-afu signoff-row
+
+signoff-afu:
+	signoff run signoff/afu.toml -j 8 --out build/signoff/afu
+
+signoff-row:
+	signoff run signoff/afu_row.toml -j 8 --out build/signoff/afu_row
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ROW
 .PHONY: row-synth
@@ -158,7 +203,7 @@ early-row: row-synth
 	signoff run signoff/afu_row.toml --early build/afu_row/synth.v --out build/signoff/afu_row.early
 
 # The function checks and the flow run side by side: 4 + 3 + 8 threads.
-ci: check-model lock
+ci: check-model lock check-four-state
 	$(MAKE) --no-print-directory -j3 --output-sync=target function-afu function-row ci-flow
 	@echo "ci: every step passed"
 

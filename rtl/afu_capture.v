@@ -387,6 +387,10 @@ module afu_capture (
   end
 
   // DATAPATH CLOCK GATE
+  // The gate opens on every valid sample, a superset of the samples taken,
+  // because the take decision is too deep to reach the gate's latch ahead of
+  // the edge. The sample register loads only on a take, so the envelope
+  // registers see the same inputs on the extra edges and keep their values.
   wire pipe_busy = s1_hold | s1_pair | s1_half | s1_flush | s1_late
                  | e1_hold | e1_pair | e1_half | e1_flush
                  | e2_hold | e2_pair | e2_half | e2_flush;
@@ -394,7 +398,7 @@ module afu_capture (
 
   afu_clock_gate u_gate (
     .clk     (clk),
-    .en      (take | pipe_busy),
+    .en      (w_valid | pipe_busy),
     .test_en (test_en),
     .gclk    (gclk)
   );

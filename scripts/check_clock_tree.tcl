@@ -24,7 +24,11 @@ if {[catch {
   read_sdc $::env(AFU_SDC)
   source $::env(AFU_RC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {[info exists ::env(AFU_SPEF)]} {
+    read_spef $::env(AFU_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 
   # INSERTION DELAY AND SKEW
   foreach clock {clk reg_clk} {

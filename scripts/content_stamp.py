@@ -33,6 +33,8 @@ def content(argument):
     end = start + 1
     while end < len(lines) and not HEADING.match(lines[end]):
         end += 1
+    while not lines[end - 1].strip():
+        end -= 1
     return "\n".join(lines[start:end]).encode()
 
 

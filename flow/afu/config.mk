@@ -76,12 +76,17 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_SNAPSHOTS = 1
 export PRE_CTS_TCL = $(AFU_SCRIPTS)/cts_prepare.tcl
-export AFU_INSERTION_MIDDLE = 2.4
+# The tree is built on estimated wiring. Extracted, its flops came 0.07 to 0.17 ns earlier, so the
+# middle of the spread aims above the middle of the 2.1 to 2.7 ns window.
+export AFU_INSERTION_MIDDLE = 2.48
 export AFU_SRAM_LEAD = 0.8
 # Timing is repaired in our own hook, after the root delays and the SRAM branch and with the port
 # budgets measured on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AFU_SCRIPTS)/cts_post.tcl
+# Extracted after detailed routing, the worst paths read up to 0.55 ns slower than the global-route
+# estimate, mostly in long wires, so repair after the tree and at global route aims at a margin.
+export SETUP_SLACK_MARGIN = 0.3
 
 # GLOBAL ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(AFU_SCRIPTS)/global_route_report.tcl
@@ -97,3 +102,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stage metrics are not read; each stage's own report hook writes what is kept.
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# The last stage works on the routed database with extracted parasitics: root stages of a clock
+# whose routed tree runs late are bypassed, and the remaining misses repaired.
+export AFU_INSERTION_FLOOR = 2.1
+export AFU_INSERTION_CEILING = 2.7
+export AFU_INSERTION_MARGIN = 0.05
+export AFU_ECO_SETUP_MARGIN = 0.02

@@ -1,0 +1,143 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+source $::env(AFU_SCRIPTS)/clock_latency.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(AFU_SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_report {stage} {
+  foreach clock {clk reg_clk} {
+    lassign [afu_latency_range [afu_flop_latencies $clock slow]] earliest latest mean
+    puts "ECO $stage: $clock flops at [format %.3f $earliest] to [format %.3f $latest] ns, mean [format %.3f $mean] ns at the slow corner"
+  }
+  puts "ECO $stage: setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+    TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns;\
+    hold WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns,\
+    TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
+}
+
+# Extraction with the flow's rules, read for each corner: read once, the fast corner is left with
+# the slow one's wiring.
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef }
+}
+
+# EXTRACTED TIMING
+eco_extract 5_eco_in
+eco_report "routed"
+set report $::env(REPORTS_DIR)/6_eco_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+
+# DECISION
+# A routed block that is in the window and has no miss is written unchanged.
+set floor [expr {$::env(AFU_INSERTION_FLOOR) + $::env(AFU_INSERTION_MARGIN)}]
+set ceiling [expr {$::env(AFU_INSERTION_CEILING) - $::env(AFU_INSERTION_MARGIN)}]
+set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+foreach clock {clk reg_clk} {
+  lassign [afu_latency_range [afu_flop_latencies $clock slow]] earliest latest
+  if {$earliest < $floor || $latest > $ceiling} { set clean 0 }
+}
+if {$clean} {
+  utl::info FLW 915 "No change is needed."
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+remove_fillers
+
+# ROOT STAGES
+# The tree was built on estimated wiring. Where a clock's extracted latency leaves the window with
+# its margin, buffer stages of about 0.1 ns at the slow corner are bypassed at its root, or added
+# between its port and every load of the port, which moves the SRAM branches along and keeps
+# their lead.
+set stage_delay 0.1
+foreach clock {clk reg_clk} {
+  lassign [afu_latency_range [afu_flop_latencies $clock slow]] earliest latest
+  set bypassable {}
+  foreach inst [$block getInsts] {
+    if {[string match ${clock}_root_delay_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend bypassable $inst
+    }
+  }
+  while {$latest > $ceiling && $earliest - $stage_delay >= $floor && [llength $bypassable]} {
+    set bypassable [lassign $bypassable stage]
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm X] getNet]
+    foreach pin [$output getITerms] {
+      if {[$pin getInst] eq $stage} continue
+      $pin disconnect
+      $pin connect $input
+    }
+    utl::info FLW 911 "Bypassed root stage [$stage getName] of $clock."
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    set earliest [expr {$earliest - $stage_delay}]
+    set latest [expr {$latest - $stage_delay}]
+  }
+
+  set added 0
+  while {$earliest < $floor && $latest + $stage_delay <= $ceiling} {
+    set port_net [[$block findBTerm $clock] getNet]
+    set loads [$port_net getITerms]
+    set first [[lindex $loads 0] getInst]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${clock}_eco_delay_$added]
+    $stage setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
+    $stage setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${clock}_eco_delay_${added}_net]
+    $output setSigType CLOCK
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $output
+    }
+    [$stage findITerm A] connect $port_net
+    [$stage findITerm X] connect $output
+    utl::info FLW 913 "Added root stage [$stage getName] to $clock."
+    incr added
+    set earliest [expr {$earliest + $stage_delay}]
+    set latest [expr {$latest + $stage_delay}]
+  }
+  if {$earliest < $floor || $latest > $ceiling} {
+    utl::warn FLW 914 "$clock stays at [format %.3f $earliest] to [format %.3f $latest] ns after the root stages."
+  }
+}
+
+# TIMING REPAIR
+repair_timing -setup -hold -setup_margin $::env(AFU_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+# ROUTING AGAIN
+# Detailed routing cannot read back its own jogs at the SRAM pin rows (DRT-1010), so every signal
+# wire is removed and the block is routed again from new guides.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr removed
+}
+utl::info FLW 912 "Wires of $removed nets removed."
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract 5_route
+eco_report "after repair"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
