@@ -84,9 +84,6 @@ export AFU_SRAM_LEAD = 0.8
 # budgets measured on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AFU_SCRIPTS)/cts_post.tcl
-# Extracted after detailed routing, the worst paths read up to 0.55 ns slower than the global-route
-# estimate, mostly in long wires, so repair after the tree and at global route aims at a margin.
-export SETUP_SLACK_MARGIN = 0.3
 
 # GLOBAL ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(AFU_SCRIPTS)/global_route_report.tcl
