@@ -24,7 +24,6 @@ module afu_correlator #(
 );
 
   localparam M      = 4 * LANES;               // multipliers
-  localparam LOG_M  = (LANES == 2) ? 3 : 2;
   localparam PHASES = (LANES == 2) ? 3 : 5;     // cycles a bin
   localparam TAPS   = 17;
 
@@ -214,12 +213,10 @@ module afu_correlator #(
   // ACCUMULATORS
   // Multiplier i feeds lag g*M + i - 8 in phase g, so each multiplier has
   // one adder that is shared by its lags. The first bin overwrites the
-  // totals of the previous pulse. In PICK the same muxes read the
-  // accumulators out in rank order.
+  // totals of the previous pulse. In PICK a mux of its own reads the
+  // accumulators out in rank order, so that the adders' select comes
+  // straight from the product tags.
   wire [4:0]        pick_tap = rank[0] ? 5'd7 - {1'b0, rank[4:1]} : 5'd8 + {1'b0, rank[4:1]};
-  wire [4:0]        pick_above = pick_tap >> LOG_M;
-  wire [2:0]        pick_group = pick_above[2:0];
-  wire [2:0]        group_select = (state == PICK) ? pick_group : product_phase;
   wire [38*M-1:0]   routed;
   wire [38*M-1:0]   sums;
   wire [38*TAPS-1:0] accumulators;
@@ -235,7 +232,7 @@ module afu_correlator #(
           assign choices[38*g +: 38] = 38'd0;
         end
       end
-      assign routed[38*i +: 38] = choices[38*group_select +: 38];
+      assign routed[38*i +: 38] = choices[38*product_phase +: 38];
       assign sums[38*i +: 38] = (product_first ? 38'd0 : routed[38*i +: 38]) + {{6{product[31]}}, product};
     end
 
@@ -265,8 +262,7 @@ module afu_correlator #(
   // ARGMAX
   // Lags are visited as 0, -1, +1, -2, +2 and so on, and only a strictly
   // larger value replaces the best, which gives the tie order.
-  wire [LOG_M-1:0]   pick_lane = pick_tap[LOG_M-1:0];
-  wire signed [37:0] candidate = routed[38*pick_lane +: 38];
+  wire signed [37:0] candidate = accumulators[38*pick_tap +: 38];
   wire               better = (rank == 5'd0) | (candidate > $signed(best));
 
   always @(posedge gclk_busy) begin
