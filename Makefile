@@ -204,6 +204,7 @@ early-row: row-synth
 
 # The function checks and the flow run side by side: 4 + 3 + 8 threads.
 ci: check-model lock check-four-state
+	$(MAKE) --no-print-directory $(CI_COVERAGE)
 	$(MAKE) --no-print-directory -j3 --output-sync=target function-afu function-row ci-flow
 	@echo "ci: every step passed"
 

@@ -11,6 +11,7 @@ module afu_row_tb;
   localparam logic [7:0] ADDR_ALIGN_CYCLES = 8'h14;
   localparam logic [7:0] ADDR_PRESENT = 8'h18;
   localparam logic [7:0] ADDR_SHIFT0 = 8'h20;
+  localparam logic [7:0] ADDR_RP_STATUS = 8'hFC;
 
   localparam logic [31:0] CTRL_ARM = 32'h1;
   localparam logic [31:0] CTRL_CLEAR_DONE = 32'h2;
@@ -18,6 +19,8 @@ module afu_row_tb;
 
   localparam int DONE = 0;
   localparam int ARMED = 1;
+  localparam int CAPTURE = 2;
+  localparam int PROCESS = 3;
 
   localparam int INSTANCES = 4;
   localparam int ROW_LATENCY = 2 * INSTANCES;
@@ -32,6 +35,7 @@ module afu_row_tb;
   real reg_period_ns = 25.0;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
+  bit reg_clock_running = 1'b1;  // cleared to stop reg_clk in test mode
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
 
@@ -54,7 +58,7 @@ module afu_row_tb;
     edge_ns = 2.08;
     #(edge_ns);
     forever begin
-      reg_clk = ~reg_clk;
+      reg_clk = reg_clock_running ? ~reg_clk : 1'b0;
       edge_ns += reg_period_ns / 2.0;
       #(edge_ns - $realtime);
     end
@@ -529,6 +533,14 @@ module afu_row_tb;
   bit port_reset_before = 1'b1;
   logic [31:0] rdata_before [INSTANCES] = '{default: '0};
   int lanes = 2;
+  bit host_on_clk = 1'b0;  // the hosts follow clk, as in test mode
+
+  task automatic host_edge();
+    if (host_on_clk)
+      @(negedge clk);
+    else
+      @(negedge reg_clk);
+  endtask
 
   // Idle hosts put noise on the address and data lines.
   always @(negedge reg_clk) begin
@@ -573,16 +585,16 @@ module afu_row_tb;
                             input logic [31:0] data, output logic [31:0] read_data);
     int waited = 0;
     while (host_busy[unit])
-      @(negedge reg_clk);
+      host_edge();
     host_busy[unit] = 1'b1;
-    @(negedge reg_clk);
+    host_edge();
     rp_write[unit] = write;
     rp_addr[unit] = address;
     rp_wdata[unit] = data;
     rp_req[unit] = 1'b1;
     read_data = '0;
     forever begin
-      @(negedge reg_clk);
+      host_edge();
       waited++;
       if (rp_req[unit] && rp_ack[unit] === 1'b1) begin
         read_data = rp_rdata[unit];
@@ -811,6 +823,129 @@ module afu_row_tb;
         fail($sformatf("instance %0d: rp_done high with no dwell done", unit));
     end
     $display("bench: ID, GATE and FRACTION checked on %0d register ports", INSTANCES);
+    check_arm_in_capture();
+    check_held_requests();
+    check_test_mode_access();
+  endtask
+
+  // ARM DURING CAPTURE IN EVERY INSTANCE
+  // Each instance captures profiles of noise without wi_eod and is armed again during
+  // the second one. Only pulse 0 stays present, and every instance is armed.
+  task automatic check_arm_in_capture();
+    background_on = 1'b0;
+    wait_stream_idle();
+    if (!boundary_at_tail)
+      fail("bench: dwell for ARM in capture pushed without a dwell boundary before it");
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      ports_running++;
+      fork
+        automatic int port = unit;
+        begin
+          gate_held[port] = 32'h20 + 32'(port);
+          write_reg(port, ADDR_GATE, gate_held[port]);
+          write_reg(port, ADDR_CTRL, CTRL_ARM);
+          ports_running--;
+        end
+      join_none
+    end
+    wait_ports();
+    for (int p = 0; p < 3; p++)
+      push_profile(p, 300, 1'b0, 1'b0, 1'b0);
+    wait_cycles(spacing + 60);
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      ports_running++;
+      fork
+        automatic int port = unit;
+        begin
+          write_reg(port, ADDR_CTRL, CTRL_ARM);
+          ports_running--;
+        end
+      join_none
+    end
+    wait_ports();
+    wait_stream_idle();
+    wait_cycles(1500);
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      logic [31:0] status;
+      read_reg(unit, ADDR_STATUS, status);
+      if (status[ARMED] !== 1'b1 || status[CAPTURE] !== 1'b0 || status[PROCESS] !== 1'b0
+          || status[DONE] !== 1'b0)
+        fail($sformatf("instance %0d: STATUS 0x%08h after ARM in capture", unit, status));
+      expect_reg(unit, ADDR_PRESENT, 32'h1, "after ARM in capture, PRESENT");
+    end
+  endtask
+
+  // REQUESTS HELD THROUGH A REGISTER-PORT RESET
+  // Every port raises a read of GATE one nanosecond before a register-port reset of
+  // the minimum length and holds it until it is answered. Each is answered once, with
+  // RP_STATUS.ABORTED, instead of being executed.
+  task automatic check_held_requests();
+    bit [INSTANCES-1:0] answered = '0;
+    int waited = 0;
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      while (host_busy[unit])
+        @(negedge reg_clk);
+      host_busy[unit] = 1'b1;
+    end
+    @(negedge reg_clk);
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      rp_write[unit] = 1'b0;
+      rp_addr[unit] = ADDR_GATE;
+      rp_req[unit] = 1'b1;
+    end
+    #(1.0);
+    pulse_resets(1'b0, 1'b1, RESET_NS);
+    while (rp_req != '0 && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+      for (int unit = 0; unit < INSTANCES; unit++) begin
+        if (rp_req[unit] && rp_ack[unit] === 1'b1) begin
+          rp_req[unit] = 1'b0;
+          answered[unit] = 1'b1;
+        end
+      end
+    end
+    while (rp_ack != '0 && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      if (!answered[unit])
+        fail($sformatf("instance %0d: a request held through a register-port reset was not answered",
+                       unit));
+      rp_req[unit] = 1'b0;
+      host_busy[unit] = 1'b0;
+    end
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      expect_reg(unit, ADDR_RP_STATUS, 32'h1, "after a request held through a register-port reset");
+      write_reg(unit, ADDR_RP_STATUS, 32'h1);
+      expect_reg(unit, ADDR_RP_STATUS, 32'h0, "after clearing ABORTED");
+      expect_reg(unit, ADDR_GATE, gate_held[unit], "after a held request");
+    end
+  endtask
+
+  // TEST MODE
+  // With test_mode high and scan_en low every front end runs on clk. The hosts follow
+  // clk with reg_clk stopped, after both resets.
+  task automatic check_test_mode_access();
+    @(negedge clk);
+    #(1.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    test_mode = 1'b1;
+    reg_clock_running = 1'b0;
+    host_on_clk = 1'b1;
+    #(RESET_NS);
+    @(negedge clk);
+    #(1.0);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      expect_reg(unit, ADDR_ID, {16'h4146, 8'h01, 8'(lanes)}, "test mode, ID");
+      write_reg(unit, ADDR_GATE, 32'h0A50 + 32'(unit));
+    end
+    for (int unit = 0; unit < INSTANCES; unit++)
+      expect_reg(unit, ADDR_GATE, 32'h0A50 + 32'(unit), "test mode, GATE");
   endtask
 
   // WORKLOAD DWELL IN EVERY INSTANCE
@@ -946,6 +1081,133 @@ module afu_row_tb;
       expect_reg(unit, ADDR_STATUS, case_status | 32'h0000_0100, "after CLEAR_DONE, STATUS");
     end
     wait_cycles(200);
+
+    // shift_limits shifts odd pulses up and leaves pulses 13 to 31 absent over the
+    // workload's history. In ties every lag but +8 wins a tie in the lag order.
+    // far_gate needs all twelve GATE bits. overrun comes back to back, so alignment
+    // falls behind the capture, and only its pulses 0 to 3 are fixed. midstream has five
+    // idle cycles after every gate sample, so the correlator waits for each envelope word.
+    watchdog_ns += 2.5e6;
+    run_dwell_everywhere("shift_limits", 2, spacing, 0, 32'hFFFF_FFFF);
+    run_dwell_everywhere("ties", 3, spacing, 0, 32'hFFFF_FFFF);
+    run_dwell_everywhere("far_gate", 4, spacing, 0, 32'hFFFF_FFFF);
+    run_dwell_everywhere("overrun", 5, 130, 0, 32'h0000_000F);
+    run_dwell_everywhere("midstream", 6, spacing, 5, 32'hFFFF_FFFF);
+  endtask
+
+  // A profile with idle cycles after each of its gate samples
+  function automatic void push_spread_profile(input int profile, input int length, input bit eod,
+                                              input bit last, input int gap);
+    for (int index = 0; index < length; index++) begin
+      logic [31:0] sample = noise_sample();
+      int bin = index - case_gate;
+      if (bin >= 0 && bin < 128)
+        sample = case_samples[case_offset[profile] + bin];
+      push_beat(1'b1, index == 0, eod && index == length - 1, sample, last && index == length - 1);
+      if (bin >= 0 && bin < 128)
+        push_idle(gap);
+    end
+    push_idle(spacing);
+  endfunction
+
+  // FURTHER DWELLS IN EVERY INSTANCE
+  // Only the PRESENT bits in fixed_present are compared.
+  task automatic check_dwell(input int unit, input int dwells, input string name,
+                             input logic [31:0] fixed_present);
+    logic [31:0] value;
+    logic [31:0] fixed_fields = 32'h1 | 32'(dwells) << 8 | (case_status & 32'h40);
+    read_reg(unit, ADDR_STATUS, value);
+    if ((value & ~CASE_FIELDS) !== fixed_fields
+        || (value & CASE_FIELDS) !== (case_status & CASE_FIELDS))
+      fail($sformatf("instance %0d: STATUS is 0x%08h after %s, model 0x%08h", unit, value, name,
+                     case_status | fixed_fields));
+    read_reg(unit, ADDR_PRESENT, value);
+    if ((value & fixed_present) !== (case_present & fixed_present))
+      fail($sformatf("instance %0d: PRESENT is 0x%08h after %s, model 0x%08h in bits 0x%08h", unit,
+                     value, name, case_present, fixed_present));
+    for (int n = 0; n < 8; n++) begin
+      read_reg(unit, ADDR_SHIFT0 + 8'(4 * n), value);
+      for (int j = 0; j < 4; j++) begin
+        logic signed [7:0] got = value[8 * j +: 8];
+        logic signed [7:0] want = case_shifts[n][8 * j +: 8];
+        if (got !== want)
+          fail($sformatf("instance %0d, %s: shift of pulse %0d is %0d, model %0d", unit, name,
+                         4 * n + j, got, want));
+      end
+    end
+    wait_reg_cycles(4);
+    if (rp_done[unit] !== 1'b1)
+      fail($sformatf("instance %0d: rp_done low after %s", unit, name));
+    write_reg(unit, ADDR_CTRL, CTRL_CLEAR_DONE);
+  endtask
+
+  // With sample_gap above 0 every gate sample is followed by that many idle cycles.
+  task automatic run_dwell_everywhere(input string name, input int dwells, input int dwell_spacing,
+                                      input int sample_gap, input logic [31:0] fixed_present);
+    int normal_spacing = spacing;
+    int normal_gaps = gap_percent;
+    int limit = 80000 * 2 / lanes;
+    int waited = 0;
+    load_case(name);
+    background_on = 1'b0;
+    wait_stream_idle();
+    if (!boundary_at_tail)
+      fail($sformatf("bench: %s pushed without a dwell boundary before it", name));
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      ports_running++;
+      fork
+        automatic int port = unit;
+        begin
+          write_reg(port, ADDR_GATE, case_gate);
+          write_reg(port, ADDR_FRACTION, case_fraction);
+          write_reg(port, ADDR_CTRL, CTRL_ARM);
+          ports_running--;
+        end
+      join_none
+    end
+    wait_ports();
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      image_armed[unit] = 1'b1;
+      image_index[unit] = 0;
+      image_mismatches[unit] = 0;
+    end
+    spacing = dwell_spacing;
+    gap_percent = 0;
+    for (int p = 0; p < case_profiles; p++) begin
+      bit eod = case_eod && p == case_profiles - 1;
+      if (sample_gap > 0)
+        push_spread_profile(p, case_lengths[p], eod, p == case_profiles - 1, sample_gap);
+      else
+        push_profile(p, case_lengths[p], eod, 1'b1, p == case_profiles - 1);
+    end
+    spacing = normal_spacing;
+    gap_percent = normal_gaps;
+    wait_stream_idle();
+    background_on = 1'b1;
+    while (image_armed.or() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      if (image_armed[unit]) begin
+        fail($sformatf("instance %0d: %0d of 4096 magnitudes of %s taken in %0d cycles", unit,
+                       image_index[unit], name, limit));
+        image_armed[unit] = 1'b0;
+      end
+    end
+    for (int unit = 0; unit < INSTANCES; unit++) begin
+      ports_running++;
+      fork
+        automatic int port = unit;
+        begin
+          check_dwell(port, dwells, name, fixed_present);
+          ports_running--;
+        end
+      join_none
+    end
+    wait_ports();
+    $display("bench: %s in %0d instances, %0d mismatches in instance 0", name, INSTANCES,
+             image_mismatches[0]);
   endtask
 
   // RUN

@@ -1082,6 +1082,27 @@ module afu_tb;
     check_status("shift_limits done", 1, 0, 0, 0, 0, 2);
     check_case_registers(spikes, "shift_limits");
     check_done_pin(1'b1, "shift_limits done");
+    run_ties(2);
+  endtask
+
+  // TIES AT EVERY LAG
+  // Each pulse of ties has two equal spikes whose correlations tie, and the lag order
+  // alone decides its shift. Every lag but +8 wins at least once.
+  task automatic run_ties(input int dwells_before);
+    case_t tied;
+    int mark_sop;
+    int mark_last;
+    watchdog_ns += 0.6e6;
+    background_on = 1'b0;
+    wait_stream_idle();
+    load_case("ties", "", tied);
+    write_gate_and_fraction(tied);
+    arm_and_push(tied, mark_sop, mark_last);
+    wait_mark(mark_last);
+    background_on = 1'b1;
+    wait_image_done(60000);
+    check_status("ties done", 1, 0, 0, 0, 0, dwells_before + 1);
+    check_case_registers(tied, "ties");
   endtask
 
   // SHORT PROFILES, A STRAY wi_eod, A DWELL WITHOUT wi_eod AND OVERRUNS
@@ -1152,6 +1173,32 @@ module afu_tb;
     wait_image_done(60000);
     check_status("overrun done", 1, 0, 0, 0, 0, 3, 1);
     check_case_registers(crowded_case, "overrun", 32'h0000_000F);
+    run_far_gate_and_tails(3);
+  endtask
+
+  // GATE START ABOVE 1024 AND ONE-SAMPLE PROFILES
+  // far_gate needs all twelve GATE bits. In odd_tail the last profile, a single sample
+  // with wi_eod, ends the previous pulse at an odd count in the same cycle as its own.
+  // single_sample is a dwell that ends at its first sample.
+  task automatic run_far_gate_and_tails(input int dwells_before);
+    case_t dwell;
+    int mark_sop;
+    int mark_last;
+    string names[3] = '{"far_gate", "odd_tail", "single_sample"};
+    watchdog_ns += 1.0e6;
+    foreach (names[n]) begin
+      background_on = 1'b0;
+      wait_stream_idle();
+      load_case(names[n], "", dwell);
+      write_gate_and_fraction(dwell);
+      expect_reg(ADDR_GATE, dwell.gate, {names[n], ", GATE"});
+      arm_and_push(dwell, mark_sop, mark_last);
+      wait_mark(mark_last);
+      background_on = 1'b1;
+      wait_image_done(60000);
+      check_status({names[n], " done"}, 1, 0, 0, 0, 0, dwells_before + n + 1);
+      check_case_registers(dwell, names[n]);
+    end
   endtask
 
   // 38 PROFILES
@@ -1172,6 +1219,36 @@ module afu_tb;
     wait_image_done(80000);
     check_status("long_dwell done", 1, 0, 0, 0, 0, 1);
     check_case_registers(long_case, "long_dwell");
+    run_arm_in_gate();
+  endtask
+
+  // ARM IN THE GATE OF A PULSE
+  // ARM lands among the gate samples of pulse 1 while it is correlated. The pulse is
+  // dropped, so only pulse 0 stays present, and the block is armed again.
+  task automatic run_arm_in_gate();
+    case_t dropped;
+    int mark_pulse;
+    int mark_last;
+    watchdog_ns += 0.2e6;
+    background_on = 1'b0;
+    ready_mode = 0;
+    wait_stream_idle();
+    load_case("control_b", "", dropped);
+    write_gate_and_fraction(dropped);
+    write_reg(ADDR_CTRL, CTRL_ARM);
+    require_boundary("control_b");
+    mark_pulse = new_mark();
+    mark_last = new_mark();
+    push_case_profiles(0, 0, 1'b0, 0, 0);
+    push_case_profiles(1, dropped.profiles - 1, 1'b0, mark_pulse, mark_last);
+    wait_mark(mark_pulse);
+    wait_cycles(dropped.gate + 30);
+    write_reg(ADDR_CTRL, CTRL_ARM);
+    wait_stream_idle();
+    wait_cycles(1500);
+    check_status("ARM in the gate of pulse 1", 1, 1, 0, 0, 0, 1);
+    expect_reg(ADDR_PRESENT, 32'h1, "ARM in the gate of pulse 1, PRESENT");
+    expect_reg(ADDR_SHIFT0, 32'h0, "ARM in the gate of pulse 1, SHIFT0");
   endtask
 
   // REGISTER MAP

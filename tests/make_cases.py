@@ -285,6 +285,81 @@ def overrun():
     write_case("overrun", gate, fraction, profiles, result)
 
 
+def ties():
+    rng = random.Random("%d ties" % SEED)
+    gate, fraction = 0, 0
+    # The reference is one spike of envelope 0x57FF, so that every row of a correlation
+    # product with it is used. Each later pulse holds two equal spikes whose lags tie,
+    # each negative lag against its opposite, lag 0 against +8 and each positive lag
+    # against the next negative one. Every lag but +8 wins a tie, most of them twice, so
+    # every multiplier of the correlator decides a tie in each of its phases.
+    pairs = ([(lag, -lag) for lag in range(-1, -9, -1)] + [(0, 8)]
+             + [(lag, -lag - 1) for lag in range(1, 8)])
+    plan = [([64], (-32768, -32765), 0)]
+    for win, lose in (pairs * 2)[:31]:
+        angle = rng.uniform(0, 2 * math.pi)
+        amplitude = rng.uniform(12000, 32000)
+        value = (round(amplitude * math.cos(angle)), round(amplitude * math.sin(angle)))
+        plan.append(([64 + win, 64 + lose], value, win))
+    profiles = []
+    for positions, value, _ in plan:
+        samples = [(0, 0)] * rng.randint(128, 300)
+        for n in positions:
+            samples[n] = value
+        profiles.append(samples)
+    require(model.envelope(*plan[0][1]) == 0x57FF, "ties: reference envelope")
+    result = model.process_dwell(profiles, gate, fraction)
+    require(result["shifts"] == [shift for _, _, shift in plan], "ties shifts differ from the plan")
+    write_case("ties", gate, fraction, profiles, result)
+
+
+def far_gate():
+    rng = random.Random("%d far_gate" % SEED)
+    # Both top bits of the gate start are set, so a lost bit moves the gate by 1024 or
+    # 2048 samples. Pulse 2 ends past sample 1024 but before the gate, pulse 3 is cut at
+    # an odd count by the next wi_sop and the dwell ends inside the gate at an odd count.
+    gate, fraction = 0xC5A, 96
+    lengths = [gate + 128 + rng.randint(0, 60), gate + 128 + rng.randint(0, 60), 2000,
+               gate + 77, gate + 128 + rng.randint(0, 60), gate + 51]
+    shifts = [0, 2, 0, 1, 3, 3]
+    # Doppler 0 alone and nearly half a turn between pulses 0 and 1. The rotating CORDIC
+    # overshoots -32768 only within about 0.9 degrees above half a turn, and the offset
+    # of 0.008 rad puts the first pass's phasor of pulse 1 there.
+    scatterers = [(12, 7000, 0, 0.2), (30, 4000, 0, 1.3), (47, 9000, 0, 2.2),
+                  (71, 5000, 0, 0.9), (100, 6000, 0, 4.4)]
+    errors = [0.0, math.pi - 0.008, math.pi] + random_phases(rng, 3)
+    profiles = scene(rng, gate, lengths, scatterers, shifts, errors, 60)
+    result = model.process_dwell(profiles, gate, fraction)
+    require(result["counts"][:6] == [128, 128, 0, 77, 128, 51], "far_gate counts")
+    require([result["shifts"][p] for p in (1, 4)] == [2, 3], "far_gate shifts differ from the plan")
+    require(any(phasor[0] == -32768 for phasor in result["phasors"][0]),
+            "far_gate: no phasor of the first pass saturates")
+    write_case("far_gate", gate, fraction, profiles, result)
+
+
+def odd_tail():
+    rng = random.Random("%d odd_tail" % SEED)
+    # At gate 0 the wi_sop of the last profile, a single sample with wi_eod, cuts
+    # pulse 1 at an odd count, so both pulses end in the same cycle.
+    gate, fraction = 0, 40
+    lengths = [200, 77, 1]
+    scatterers = [(5, 6000, 1, 0.4), (0, 8000, 0, 1.0), (40, 5000, -3, 2.5)]
+    profiles = scene(rng, gate, lengths, scatterers, [0, 1, 0], random_phases(rng, 3), 150)
+    result = model.process_dwell(profiles, gate, fraction)
+    require(result["counts"][:3] == [128, 77, 1], "odd_tail counts")
+    write_case("odd_tail", gate, fraction, profiles, result)
+
+
+def single_sample():
+    rng = random.Random("%d single_sample" % SEED)
+    # A dwell of one profile of one sample, which ends in the cycle that starts it
+    gate, fraction = 0, 0
+    profiles = [[(rng.randint(-20000, 20000), rng.randint(-20000, 20000))]]
+    result = model.process_dwell(profiles, gate, fraction)
+    require(result["counts"][0] == 1 and result["pulses"] == 1, "single_sample counts")
+    write_case("single_sample", gate, fraction, profiles, result)
+
+
 def main():
     workload()
     full_scale()
@@ -297,6 +372,10 @@ def main():
     small_dwell("control_c", 250, 100, 6)
     small_dwell("midstream", 64, 32, 4)
     overrun()
+    ties()
+    far_gate()
+    odd_tail()
+    single_sample()
 
 
 if __name__ == "__main__":

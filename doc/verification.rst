@@ -1,0 +1,206 @@
+Verification
+============
+
+The macro is verified by a self-checking testbench that compares every image
+magnitude, shift and status field with the reference model bit for bit. The
+model (``model/afu_model.py``) computes each case once, through
+``tests/make_cases.py``, and writes it to ``tests/cases``. The testbench reads
+the case, plays its profiles into the west pins among noise and other traffic,
+and checks the ports in every cycle. The row has a testbench of its own, and
+the macro's testbench also runs through the row on each instance in turn.
+
+Testbenches
+-----------
+
+``tb/afu_tb.sv`` drives the stream, the register port and the image sink of
+one ``afu`` at the falling clock edges. In every cycle it checks that the east
+stream repeats the west stream two cycles later, that ``res_valid`` and
+``res_data`` hold until a transfer, and that the register handshake keeps its
+four phases. A run is chosen with ``+test=NAME``:
+
+===============  ==========================  ===============================================
+run              cases                       what it adds
+===============  ==========================  ===============================================
+``workload``     workload                    sustained dwell with register polling, figures
+                                             for alignment and dwell time
+``full_scale``   full_scale, shift_limits,   saturating corrections and butterflies, absent
+                 ties                        pulses over an earlier dwell, the lag order of
+                                             every tie
+``profiles``     short_profiles, no_eod,     short and empty profiles, a stray ``wi_eod``,
+                 overrun, far_gate,          35 profiles without ``wi_eod``, overruns, a
+                 odd_tail, single_sample     gate start above 3072, two pulses that end on
+                                             one sample, a dwell of one sample
+``long_dwell``   long_dwell, control_b       EXTRA with stalls in the read-out, then ARM
+                                             among the gate samples of pulse 1
+``control``      control_a to control_d      register map, ARM and CLEAR_DONE in every
+                                             phase of a dwell, access in test mode
+``stream``       midstream, control_a        ARM inside a dwell, a stalled read-out, a
+                                             held ARM
+``reset_port``   midstream                   register-port resets in every cycle of reads
+                                             and writes, with the request lowered and held
+``reset_core``   midstream, control_a        core resets in every cycle of a transfer, in
+                                             capture and in read-out
+``reset_both``   midstream, control_c        both resets in every cycle of a transfer and
+                                             from random states of a dwell
+===============  ==========================  ===============================================
+
+``tb/afu_row_tb.sv`` drives all four instances of ``afu_row`` at once:
+
+===============  ===============================================================
+run              what it checks
+===============  ===============================================================
+``stream``       the row's east stream is its west stream eight cycles later,
+                 through core resets of 100 ns and 300 ns, a register-port reset
+                 and both, while instances 1 and 3 capture and process
+``registers``    ID and reset values on every port, GATE and FRACTION written one
+                 port at a time and on all ports at once, ARM during capture in
+                 every instance, a request held through a register-port reset on
+                 every port (RP_STATUS.ABORTED), access in test mode
+``workload``     the workload dwell in every instance with different image sinks,
+                 then shift_limits, ties, far_gate, overrun (profiles back to back)
+                 and midstream (five idle cycles after each gate sample) in every
+                 instance
+===============  ===============================================================
+
+A mutant of the row lands in one instance, so every dwell of the row's
+workload run is captured by all four instances from the same stream.
+
+The macro's testbench built with ``AFU_ROW_BENCH`` instantiates the row and
+drives the south ports of the instance given by ``+instance=N``. Its nine runs
+on each instance are the row's extra bench, which counts for coverage and
+mutants but not at a release.
+
+Cases
+-----
+
+``python3 tests/make_cases.py`` writes every case. A case holds the register
+settings and the expected status, PRESENT and shifts (``setup.hex``), the
+profile lengths (``lengths.hex``), the gate samples (``gate.hex``) and the
+expected image (``image.hex``). The generator stops if a case loses the
+property that it is there for.
+
+==============  =====  ========  ===================================================
+case            gate   profiles  property
+==============  =====  ========  ===================================================
+workload        100    32        six scatterers with range migration and phase errors
+long_dwell      100    38        the workload and six more profiles
+no_eod          100    35        the workload without ``wi_eod``
+full_scale      40     32        full-scale returns that saturate
+shift_limits    0      13        spikes at lags -8 and +8 and some ties
+ties            0      32        every lag but +8 wins a tie, and pulse 0 has the
+                                 envelope 0x57FF so that every row of a
+                                 correlation product is used
+short_profiles  300    8         counts 128, 127, 50, 0, 0, 128, 128 and 0
+far_gate        3162   6         GATE bits 11 and 10 set, a pulse that ends between
+                                 sample 1024 and the gate, a count of 77 cut by the
+                                 next ``wi_sop``, a dwell that ends at count 51, and
+                                 a first-pass phasor whose cosine saturates
+odd_tail        0      3         pulse 1 cut at count 77 by a last profile of one
+                                 sample with ``wi_eod``
+single_sample   0      1         a dwell that ends at its first sample
+overrun         0      8         profiles of 130 samples back to back
+control_a to d  20 to  3 to 6    small dwells for the control and reset runs
+                390
+midstream       64     4         small dwell started inside other traffic
+==============  =====  ========  ===================================================
+
+Coverage
+--------
+
+We measure line and branch coverage with the coverage check of the sign-off
+command, over all runs of a level's benches. Each arm of an ``if`` and of a
+``?:`` and each case item is a branch, and a module's instances count once.
+The bar is 90% of lines and 90% of branches at each level. At a release only
+a level's own testbench counts, so the row's figure without the extra bench
+is given as well.
+
+=========================  ======================  ==================  ===================
+level                      command                 lines               branches
+=========================  ======================  ==================  ===================
+``afu``                    ``make coverage-afu``   99.46% (1103/1109)  98.64% (652/661)
+``afu_row``                ``make coverage-row``   99.46% (1103/1109)  98.94% (654/661)
+``afu_row``, own bench     ``make coverage-row``   97.7%               96.4%
+=========================  ======================  ==================  ===================
+
+The targets run ``signoff run signoff/afu.toml --only coverage`` and the same
+for ``signoff/afu_row.toml``, with the reports in ``build/signoff/afu.coverage``
+and ``build/signoff/afu_row.coverage``. They take about one and two minutes at
+two threads. ``CI_COVERAGE`` names both targets.
+
+Exclusions
+~~~~~~~~~~
+
+The coverage tables of both configurations leave out three places that no
+input can reach:
+
+==================  =======================================  =========================================
+module              point                                    reason
+==================  =======================================  =========================================
+``afu_capture``     ``default:`` of the state case           the dwell controller never leaves its six
+                                                             state codes after reset
+``afu_correlator``  ``default:`` of the state case           the correlator never leaves its five state
+                                                             codes after reset
+``afu_align``       saturation of the age at a record        a job's age restarts at its end, and the
+                                                             job is recorded within one correlation
+==================  =======================================  =========================================
+
+The text of the last one also matches the other arm of its ``?:``, which is
+reached, so two points are left out for it.
+
+Points not reached
+~~~~~~~~~~~~~~~~~~
+
+=========================================  ==============================================
+point                                      why
+=========================================  ==============================================
+``afu_focus``, the three waits of          with two lanes a slot issues in every cycle of
+``if (issue)`` in the product, correction  these states, and the waits serve one lane,
+and FFT states                             which no bench can select
+``afu_focus``, ``default:`` of the         state codes 14 and 15 are never entered, but
+state case                                 an exclusion of this text would also leave out
+                                           a reached case item
+``afu_cordic``, the idle arm under its     the gated clock runs only with ``start`` or
+gated clock                                ``busy_q`` outside scan shift
+``afu_align``, ``drop_waiting0`` and       needs ARM within the few cycles in which a
+``drop_waiting1``                          claimed pulse waits for the busy correlator
+``afu_align``, saturated age (``afu``      needs 65,532 cycles without a job end on one
+only)                                      half, which the row's runs reach, and no port
+                                           shows the age then
+=========================================  ==============================================
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, and the benches must catch 85% and 70% of them.
+
+======================  =======================================================  ========  ========
+level                   command                                                  all       control
+======================  =======================================================  ========  ========
+``afu``                 ``signoff run signoff/afu.toml --only bench,mutants``    29 of 30  20 of 20
+``afu_row``, own bench  the same on a copy of ``signoff/afu_row.toml`` without   28 of 30  19 of 20
+                        its ``[[extra_bench]]`` table
+======================  =======================================================  ========  ========
+
+Before the new dwells of the row's workload and registers runs, its own bench
+caught 19 of 30 and 16 of 20. The mutants that still survive change nothing
+that a port shows, and each stands in ``tb/pending`` with its reason:
+
+- ``afu``: a fix-up read of a word outside the pulse. Such words come last in
+  a sweep and are written as zeros without their read data.
+- ``afu_row``: bank 2's address held at another value while the bank is idle.
+  The SRAM is not enabled then.
+- ``afu_row``: ``afu_focus.ref_req_q`` without its reset. Both clocks run
+  during a reset, so the flop is low one edge into it.
+- ``afu_row``: an inverted bit of the remaining count of the energy stream
+  reader. The extra words lie past word 63, make no request and are dropped at
+  the next start.
+
+What is not verified
+--------------------
+
+- ``LANES`` = 1. No bench may override a parameter, so the one-lane paths of
+  ``afu_focus``, ``afu_correlator`` and ``afu_lane`` are not simulated.
+- A dropped pulse whose job still waits for the correlator.
+- Gate-level simulation and the scan shift simulation are not part of these
+  runs.
