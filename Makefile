@@ -139,6 +139,15 @@ check-layout:
 	AFU_PLACED_DB=$(FINAL_RESULTS)/6_final.odb \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# Picture of the final layout for the run record, and a small copy for the README.
+.PHONY: layout-image
+
+layout-image:
+	AFU_DEF=$(FINAL_RESULTS)/6_final.def AFU_LEFS="$(AFU_LEFS)" AFU_IMAGE=$(LAYOUT_BUILD)/afu_final.png \
+	AFU_LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	klayout -zz -r flow/scripts/placed_image.py
+	convert $(LAYOUT_BUILD)/afu_final.png -resize 640x -colors 64 $(LAYOUT_BUILD)/afu_final_small.png
+
 # SIGN-OFF OF BOTH LEVELS
 # Both levels are built to GDS and every check runs, own scripts included. A failed step does not
 # stop the next one, and the target fails at the end if any did. A SIGNOFF OPEN verdict (every miss

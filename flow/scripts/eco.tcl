@@ -20,10 +20,12 @@ proc eco_report {stage} {
 
 # Extraction with the flow's rules, read for each corner: read once, the fast corner is left with
 # the slow one's wiring.
+# The placement estimate is made first so that repair has a source for the nets it changes.
 proc eco_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+  estimate_parasitics -placement
   foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef }
 }
 
@@ -45,8 +47,8 @@ foreach clock {clk reg_clk} {
 }
 if {$clean} {
   utl::info FLW 915 "No change is needed."
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  file copy -force $::env(RESULTS_DIR)/5_eco_in.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
@@ -108,13 +110,12 @@ foreach clock {clk reg_clk} {
   }
 }
 
-# TIMING REPAIR
-repair_timing -setup -hold -setup_margin $::env(AFU_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-
-# ROUTING AGAIN
-# Detailed routing cannot read back its own jogs at the SRAM pin rows (DRT-1010), so every signal
-# wire is removed and the block is routed again from new guides.
+# ROUTING AGAIN AND REPAIR
+# Detailed routing cannot read back its own jogs at the SRAM pin rows (DRT-1010), and repair_timing
+# crashes on parasitics read from a SPEF (signal 11), so every signal wire is removed, the block is
+# routed globally again, and repair works on the global routes: slew and capacitance first, since
+# the new routes differ from the old, then setup and hold with a margin that covers what extraction
+# found beyond them.
 set removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -124,20 +125,32 @@ foreach net [$block getNets] {
 utl::info FLW 912 "Wires of $removed nets removed."
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+eco_report "global routes"
+repair_design
+repair_timing -setup -hold -setup_margin $::env(AFU_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+eco_report "global routes, repaired"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written ahead of the extraction, which drops the router's patches.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 eco_extract 5_route
 eco_report "after repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

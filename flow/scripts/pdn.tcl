@@ -16,9 +16,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # METAL5 STRAPS
 # The Metal5 straps run east to west over the whole core, parallel to the rails, so they form a grid
-# of their own. In the rails' grid pdngen seeks rail vias to them and stops on PDN-0179.
+# of their own. In the rails' grid pdngen seeks rail vias to them and stops on PDN-0179. Being in
+# another grid, they are not kept clear of the via stacks from the rails to TopMetal1, so each one is
+# centred between two rails (rows of 3.78 um), where no stack lands.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -spacing 2.0 -pitch 37.8 -offset 10.0
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -spacing 1.78 -pitch 37.8 -offset 8.45
 add_pdn_stripe -grid straps -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
