@@ -79,8 +79,9 @@ says so.
      - medium
      - Absent pulses read as zero in the first autofocus pass, and its
        correction writes the zeros back.
-     - ``test=full_scale``: a 13-pulse dwell after a full one. The four-state
-       simulation of a short dwell from power-up does not exist yet.
+     - ``test=full_scale``: a 13-pulse dwell after a full one, and ``make
+       check-four-state``: a short dwell from an all-X power-up with no X on
+       a control output or on a valid result.
    * - R8
      - A third lane cannot be fed from single-port banks that move two
        samples an access, and the nearest-size rule would choose it.
@@ -104,7 +105,8 @@ says so.
      - medium
      - The SRAM clock pins are fed about 0.8 ns ahead of their interface
        registers; hold cells for the rest in the bank interface strips.
-     - Clock tree run (not done yet).
+     - ``make check-clock-tree`` and ``make check-clock-tree-final`` (lead
+       0.6 to 1.0 ns), and sign-off's hold check (runs r02 to r04).
    * - R11
      - ``u_ref`` is busy 400 of about 404 correlation cycles with one bin a
        word.

@@ -40,7 +40,9 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # A routed block that is in the window and has no miss is written unchanged.
 set floor [expr {$::env(AFU_INSERTION_FLOOR) + $::env(AFU_INSERTION_MARGIN)}]
 set ceiling [expr {$::env(AFU_INSERTION_CEILING) - $::env(AFU_INSERTION_MARGIN)}]
-set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+utl::info FLW 916 "$electrical slew, capacitance and fanout misses."
+set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $electrical == 0}]
 foreach clock {clk reg_clk} {
   lassign [afu_latency_range [afu_flop_latencies $clock slow]] earliest latest
   if {$earliest < $floor || $latest > $ceiling} { set clean 0 }
@@ -108,6 +110,46 @@ foreach clock {clk reg_clk} {
   if {$earliest < $floor || $latest > $ceiling} {
     utl::warn FLW 914 "$clock stays at [format %.3f $earliest] to [format %.3f $latest] ns after the root stages."
   }
+}
+
+# CLOCK FANOUT
+# The tree builder can leave a clock buffer over Liberty's fanout limit of 8, which repair_design
+# does not touch on a clock net. Such a buffer gets a twin of its own master that takes the loads
+# beyond the eighth, placed at their centre.
+set limit 8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] <= $limit} continue
+  set moved [lrange $loads $limit end]
+  set x 0
+  set y 0
+  foreach pin $moved {
+    set box [[$pin getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set source [$driver getInst]
+  set twin [odb::dbInst_create $block [$source getMaster] [$source getName]_twin]
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [$net getName]_twin]
+  $output setSigType CLOCK
+  foreach pin $moved {
+    $pin disconnect
+    $pin connect $output
+  }
+  set input NULL
+  foreach pin [$source getITerms] {
+    if {[$pin isInputSignal]} { set input [$pin getNet] }
+  }
+  foreach pin [$twin getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $input }
+    if {[$pin isOutputSignal]} { $pin connect $output }
+  }
+  utl::info FLW 917 "Split [$net getName]: [llength $moved] of [llength $loads] loads to [$twin getName]."
 }
 
 # ROUTING AGAIN AND REPAIR
