@@ -40,7 +40,7 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 733,128
      - `r01 <r01_placed/README.rst>`_
    * - r02
-     - with this record
+     - 35beee7
      - clock tree; global route stopped in antenna repair
      - -0.405 (-0.261 at global route)
      - -1.157
@@ -49,3 +49,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - \-
      - \-
      - `r02 <r02_clock_tree/README.rst>`_
+   * - r03
+     - 01d2ff0
+     - detailed route; ECO stopped (DRT-1010)
+     - -0.598 extracted (-0.054 at global route)
+     - -5.815
+     - -0.137
+     - 0
+     - 0 (router)
+     - \-
+     - `r03 <r03_first_route/README.rst>`_
