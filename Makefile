@@ -26,7 +26,8 @@ INPUTS_place = $(SETTINGS)\#PLACEMENT \
 INPUTS_cts = $(SETTINGS)\#CLOCK\ TREE $(addprefix $(HOOKS)/,cts_prepare.tcl cts_post.tcl clock_latency.tcl arrangement.tcl)
 INPUTS_grt = $(SETTINGS)\#GLOBAL\ ROUTING $(addprefix $(HOOKS)/,fastroute.tcl global_route_report.tcl clock_latency.tcl)
 INPUTS_route = $(SETTINGS)\#FINISHING
-INPUTS_eco = $(SETTINGS)\#ECO $(addprefix $(HOOKS)/,eco.tcl clock_latency.tcl) constraints/afu_flow.sdc
+INPUTS_eco = $(SETTINGS)\#ECO $(addprefix $(HOOKS)/,eco.tcl eco_common.tcl eco_route.tcl clock_latency.tcl) \
+             constraints/afu_flow.sdc
 
 .PHONY: FORCE
 FORCE:
@@ -123,7 +124,11 @@ $(FINAL_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/afu_eco.su
 	mkdir -p $(FINAL_RESULTS)
 	cp $(LAYOUT_RESULTS)/5_route.odb $(FINAL_RESULTS)/5_eco_in.odb
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_eco_in.sdc
+	rm -f $(FINAL_RESULTS)/5_eco_edited.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(FINAL_RESULTS)/5_eco_edited.odb ]; then \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; fi
+	test -f $@
 
 final: eco
 	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds

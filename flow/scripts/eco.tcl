@@ -1,33 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
-source $::env(AFU_SCRIPTS)/clock_latency.tcl
-set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-source $::env(AFU_SDC)
-set_propagated_clock [all_clocks]
-
-proc eco_report {stage} {
-  foreach clock {clk reg_clk} {
-    lassign [afu_latency_range [afu_flop_latencies $clock slow]] earliest latest mean
-    puts "ECO $stage: $clock flops at [format %.3f $earliest] to [format %.3f $latest] ns, mean [format %.3f $mean] ns at the slow corner"
-  }
-  puts "ECO $stage: setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
-    TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns;\
-    hold WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns,\
-    TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
-}
-
-# Extraction with the flow's rules, read for each corner: read once, the fast corner is left with
-# the slow one's wiring.
-# The placement estimate is made first so that repair has a source for the nets it changes.
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  estimate_parasitics -placement
-  foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef }
-}
+source $::env(AFU_SCRIPTS)/eco_common.tcl
 
 # EXTRACTED TIMING
 eco_extract 5_eco_in
@@ -154,47 +127,6 @@ foreach net [$block getNets] {
   utl::info FLW 917 "Split [$net getName]: [llength $moved] of [llength $loads] loads to [$twin getName]."
 }
 
-# ROUTING AGAIN AND REPAIR
-# Detailed routing cannot read back its own jogs at the SRAM pin rows (DRT-1010), and repair_timing
-# crashes on parasitics read from a SPEF (signal 11), so every signal wire is removed, the block is
-# routed globally again, and repair works on the global routes: slew and capacitance first, since
-# the new routes differ from the old, then setup and hold with a margin that covers what extraction
-# found beyond them.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr removed
-}
-utl::info FLW 912 "Wires of $removed nets removed."
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
-estimate_parasitics -global_routing
-eco_report "global routes"
-repair_design
-repair_timing -setup -hold -setup_margin $::env(AFU_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-eco_report "global routes, repaired"
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The database is written ahead of the extraction, which drops the router's patches.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-eco_extract 5_route
-eco_report "after repair"
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+# The edits go to a database of their own, and the routing runs in a fresh session: repair_design
+# stops on the parasitics read from the SPEF here (EST-0104).
+orfs_write_db $::env(RESULTS_DIR)/5_eco_edited.odb

@@ -1,0 +1,199 @@
+Row of four macros
+==================
+
+``afu_row`` places four hardened ``afu`` macros side by side, west to east,
+as ``u_afu0`` to ``u_afu3``, all in R0. Each macro's ``eo_`` pins lie on the
+next macro's ``wi_`` pins, so the stream crosses every boundary by abutment
+alone. Below the macros runs a strip of standard-cell rows with the row's
+port buffers and its clock and reset trees, and a narrow strip at each end
+holds the buffers of the stream ports. The row contains no other logic. It
+is timed on the macro's Liberty views and built from its LEF abstract; the
+GDS merges the macro's GDS and the SRAMs'.
+
+``make row-final`` runs the flow (``flow/afu_row/config.mk``) into
+``build/afu_row_layout``. The floorplan, pin, macro, strip and grid scripts
+in ``flow/afu_row`` take every size from the macro's abstract and the
+settings in the configuration. ``make row-feed-points`` writes the supply
+feed points of both levels (see `Supply`_).
+
+Outline
+-------
+
+The width is the four macros plus an end strip and a margin at each end, and
+the height is the macro plus the south strip, a margin below it and a gap of
+one Metal3 track above it:
+
+.. code-block:: text
+
+   width  = 2 x (3.84 + 15.36) + 4 x 1,878.24 = 7,551.36 um
+   height = 3.78 + 10 x 3.78 + 0.42 + 1,345.68 = 1,387.68 um
+
+==============================  ==============================================
+item                            figure
+==============================  ==============================================
+die                             7,551.36 x 1,387.68 um (10.48 mm2)
+core                            (3.84, 3.78) to (7,547.52, 1,387.68) um
+macros                          lower-left corners at x = 19.20 + k x 1,878.24,
+                                y = 42.00 um
+south strip                     10 rows, 37.80 um, with 3.78 um below it
+end strips                      15.36 um (32 sites) at each end
+TopMetal1 strap pitch           75.285 um
+==============================  ==============================================
+
+The gap of 0.42 um keeps the top rail of the strip, which reaches 0.22 um
+above its row, out of the macros' obstruction, and the macros stay on the
+Metal3 track grid, so their stream pins stay on track.
+
+The end strips carry the only TopMetal1 straps that run the full height, and
+those join the strip's TopMetal2 straps to the straps over the macros. One
+strap pattern must put a pair in the middle of both, so the distance between
+their middles must be a whole number of strap pitches. The pitch is trimmed
+from 75.6 um to fit: (4 x 1,878.24 + 15.36) / 100 = 75.283 um, or 75.285 um on
+the manufacturing grid. pdngen cuts a strap that comes within about 3 um of a
+macro, and the end strips are 32 sites wide so that each pair keeps more than
+4 um from the macro beside it.
+
+Pins
+----
+
+Every row pin lies on the layer of the macro pin that it serves.
+
+===========================  ======  ==========================================
+ports                        edge    place
+===========================  ======  ==========================================
+``wi_*`` (35)                west    y and layer (Metal3) of ``u_afu0``'s pins
+``eo_*`` (35)                east    y and layer (Metal3) of ``u_afu3``'s pins
+``iK_*`` (4 x 110)           south   right below the pin of ``u_afuK``
+``clk``, ``rst_n``,          south   below the middle of the row, at each
+``reg_clk``, ``reg_rst_n``,          pin's offset from the macro's centre
+``test_mode``, ``scan_en``
+===========================  ======  ==========================================
+
+The stream pins keep the macros' heights, so a second row would abut this
+one as the macros abut each other.
+
+The router draws nothing for the stream nets between neighbours, because
+their pins touch. After detailed routing each of them gets one wire along
+its two pin shapes, which adds no metal but lets extraction find the net.
+
+South strip
+-----------
+
+Every port has a buffer of its own (``sg13g2_buf_2``) in the strip, under
+the macro pin that it serves, or in an end strip for the stream. The macro's
+abstract carries no antenna data, so an ``sg13g2_antennanp`` stands beside
+every macro input, in the strip's top row under the pin, and beside every
+buffer that a macro output drives. The strip script places each cell on the
+nearest free sites to its pin and fixes it, and no later step moves, sizes
+or removes it.
+
+Each shared port drives the four macros through a tree whose two halves are
+mirror images: a root buffer at the port, a repeater and a branch buffer
+each way, 934 um apart, and a leaf buffer under each macro pin. The trunk
+buffers are ``sg13g2_buf_8`` and the leaves ``sg13g2_buf_4``. The clock trunks
+are drawn 0.6 um wide and kept on Metal4 and Metal5, so that the router
+cannot give the two halves different layers. The clock tree builder is
+given only the port nets, so it builds nothing.
+
+==========================================  =====
+cells                                       count
+==========================================  =====
+port buffers                                510
+tree buffers (6 trees of 9)                 54
+antenna diodes                              534
+total                                       1,098
+==========================================  =====
+
+The cells take 8,589 um2, 3% of the south strip. The strip is kept at ten
+rows so that the vertical wires from the south pins to the macro pins have
+room beside the cells.
+
+Power grid
+----------
+
+- Metal1 rails in every row.
+- TopMetal1 straps north to south, 2.2 um wide, in pairs at a pitch of
+  75.6 um. Over the macros they are cut, so they remain in the south strip
+  and, over the full height, in the two end strips.
+- TopMetal2 straps east to west over the whole row, 10 um wide, in pairs at
+  a pitch of 100 um, the first pair centred on the south strip. They are the
+  row's supply pins.
+- A macro grid joins every TopMetal2 strap to each macro TopMetal1 supply
+  strap that it crosses: 25 straps a net in each macro, 13 crossings each.
+
+Supply
+------
+
+The static drop limit of 3% a rail is shared as 2% in ``afu`` and 1% in
+``afu_row``, so each level is fed where the level above feeds it.
+
+``afu`` is fed where the row's TopMetal2 straps cross its TopMetal1 supply
+pins: 325 points a net, one every 100 um along each of its 25 straps.
+
+Neither the requirements nor the specification give the chip's supply bumps
+or pads. We assume a flip-chip area array, since a pad ring could feed a row
+7.5 mm long only from its ends. The bumps are taken on a 200 um grid, a
+usual pitch for solder bumps on a die of this size, with VDD and VSS
+alternating along each bump row and from row to row. Bump rows lie over
+every second TopMetal2 pair, so each bump joins the strap of its own net
+beneath it. That gives 130 VDD and 129 VSS bumps over the row. A chip with
+a coarser array or a pad ring must check the row's drop again with its own
+feed points.
+
+===========  =========  =============  ==========  =====
+level        power      feed points    worst drop  limit
+===========  =========  =============  ==========  =====
+``afu``      60.2 mW    325 a net      0.11%       2%
+``afu_row``  241.3 mW   130 and 129    0.12%       1%
+===========  =========  =============  ==========  =====
+
+Both figures are static drops at the typical corner on the workload of the
+macro's testbench. The row's figure counts each macro at the 60.2 mW of the
+macro's own run.
+
+Timing
+------
+
+The row holds no register of its own, so the port budgets count from the
+clock at the row's ``clk`` pin. The mirrored trees bring ``clk`` to the four
+macro pins 0.957 to 1.006 ns after the pin at the slow corner, and ``reg_clk``
+at 0.936 to 0.937 ns. The flow runs no timing repair, since each path is a
+port, one fixed buffer and a macro pin.
+
+Across the abutments the macros meet setup with 4.52 ns to spare at the slow
+corner and hold with 0.42 ns at the fast corner. The ports do not
+meet their budgets, because each macro's own budgets count from its flops'
+clock, 2.1 to 2.7 ns inside its clock pin, and the row adds its tree on top:
+
+==========================  ===========  ==========
+paths                       setup, slow  hold, fast
+==========================  ===========  ==========
+from ``wi_*``               +5.91 ns     -1.13 ns
+to ``eo_*``                 -2.09 ns     +1.55 ns
+from south inputs           +5.11 ns     -1.20 ns
+to south outputs            -1.70 ns     +1.62 ns
+``u_afuK`` to ``u_afuK+1``  +4.52 ns     +0.42 ns
+==========================  ===========  ==========
+
+The figures come from the routed row with its extracted parasitics, timed
+on the macro's Liberty views, so inside each macro they are as good as those
+views.
+
+Runs
+----
+
+The flow ran to ``6_final.odb`` and the merged ``6_final.gds`` on the views
+of the routed macro, and sign-off ran its layout and timing groups on them:
+
+- placement, macros, grid, routing, antenna, power and static drop pass.
+  The antenna check cannot see into the macro's inputs, which is why the
+  diodes stand beside them.
+- Timing fails on the port budgets above, and on two points that lie in the
+  macro's views: ``i2_scan_out[6]`` leaves the macro with a slew of 2.64 ns
+  at the slow corner (limit 2.507 ns), and the ``scan_in`` inputs of each
+  macro need up to 2.8 ns more setup in functional mode than their 3.3 ns
+  budget leaves.
+- Shift mode has no clock on the macros' ``reg_clk`` pins, since the views
+  describe the functional mode alone.
+- DRC and LVS of the merged GDS were not run. The kit's DRC deck found
+  nothing in the row's own cells and wiring.
