@@ -106,4 +106,5 @@ export SKIP_REPORT_METRICS = 1
 export AFU_INSERTION_FLOOR = 2.1
 export AFU_INSERTION_CEILING = 2.7
 export AFU_INSERTION_MARGIN = 0.05
-export AFU_ECO_SETUP_MARGIN = 0.02
+# Extracted, the worst setup paths read 0.37 ns worse than on the global routes (run r04).
+export AFU_ECO_SETUP_MARGIN = 0.4
