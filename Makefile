@@ -151,7 +151,7 @@ layout-image:
 	AFU_DEF=$(FINAL_RESULTS)/6_final.def AFU_LEFS="$(AFU_LEFS)" AFU_IMAGE=$(LAYOUT_BUILD)/afu_final.png \
 	AFU_LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	klayout -zz -r flow/scripts/placed_image.py
-	convert $(LAYOUT_BUILD)/afu_final.png -resize 640x -colors 64 $(LAYOUT_BUILD)/afu_final_small.png
+	convert $(LAYOUT_BUILD)/afu_final.png -resize 640x $(LAYOUT_BUILD)/afu_final_small.png
 
 # SIGN-OFF OF BOTH LEVELS
 # Both levels are built to GDS and every check runs, own scripts included. A failed step does not

@@ -566,7 +566,28 @@ The block is well above that, so the banks stand two a row:
   and ``u_ref`` (MX) sit in the west half of the band, above and below the
   corridor, pins facing it.
 
-The outline is frozen at RTL freeze.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 8c7abfb. After it, an RTL change needs a reason
+from a report, a review finding or a failing test. The outline is frozen
+with it, as the floorplan script gives it for that netlist (run r04):
+
+.. code-block:: text
+
+   (609,823 + 76,495 + 699,387) / 0.56 = 2,474,474 um2
+   core 1,862.88 x 1,330.56 um at (7.68, 7.56), die 1,878.24 x 1,345.68 um
+
+=================================  =========
+item                               value
+=================================  =========
+core aspect (width over height)    1.400
+utilization at the floorplan       57.5%
+utilization of the routed block    63.0%
+=================================  =========
+
+The floorplan utilization is above the 56% target because the synthesis
+buffers that the outline leaves out are only partly removed.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
 east to west that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps

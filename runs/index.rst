@@ -59,3 +59,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 0 (router)
      - \-
      - `r03 <r03_first_route/README.rst>`_
+   * - r04
+     - d56d103
+     - GDS, views, sign-off without DRC
+     - -1.052 at sign-off (-0.513 extracted in the flow)
+     - -21.25
+     - -0.153 (-0.273 in shift mode)
+     - 0
+     - 0 (routing check); deck not run
+     - 863,288
+     - `r04 <r04_final/README.rst>`_
