@@ -184,7 +184,7 @@ level                   command                                                 
 
 Before the new dwells of the row's workload and registers runs, its own bench
 caught 19 of 30 and 16 of 20. The mutants that still survive change nothing
-that a port shows, and each stands in ``tb/pending`` with its reason:
+that a port shows, and each stands in ``signoff/pending`` with its reason:
 
 - ``afu``: a fix-up read of a word outside the pulse. Such words come last in
   a sweep and are written as zeros without their read data.

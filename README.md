@@ -54,7 +54,7 @@ levels, the `afu` flow from synthesis to GDS with our own hooks and an ECO
 stage, the hand-off views and their comparison, and the own checks: floorplan
 and final-layout targets, clock tree, scan shift, four-state reset.
 
-Open, each with its figure in `signoff/pending` or `tb/pending`:
+Open, each with its figure in `signoff/pending`:
 
 - Setup at the slow corner (-1.05 ns) on the bank write-data and address
   paths across the block, and hold on SRAM inputs and on the front end in
@@ -69,7 +69,7 @@ Open, each with its figure in `signoff/pending` or `tb/pending`:
   row's clock pin while the macro's count from its flops, so its timing and
   its flat timing (`make check-flat-row`) fail at the row ports. No whole
   sign-off run of the row.
-- Bench gaps in `tb/pending`: four surviving mutants that no port shows,
+- Bench gaps in `signoff/pending`: four surviving mutants that no port shows,
   `LANES` = 1 not simulated, a pulse dropped while its job waits.
 - The locked cell count (64,000) misstates the requirements' "about
   32,000"; the measured 44,539 passes under it.
