@@ -5,9 +5,10 @@
 # at the macros' flops, 2.1 to 2.7 ns inside their clock pins. Timed flat, at_mean_arrival finds
 # those flops. On the macro's views the flops are hidden, and the budgets count from a virtual clock
 # whose latency is the mean arrival at the macros' clock pins plus the macro's own mean insertion
-# delay at the corner of the session, which make views writes beside each view
-# (afu_CORNER_latency.tcl), in AFU_ROW_VIEWS or AFU_VIEWS, else build/afu_views. The corner is
-# sign-off's SIGNOFF_ROLE, or AFU_ROW_CORNER, else slow.
+# delay at the corner of the session, late for setup and early for hold as a reference register's
+# would be, which make views writes beside each view (afu_CORNER_latency.tcl), in AFU_ROW_VIEWS or
+# AFU_VIEWS, else build/afu_views. The corner is sign-off's SIGNOFF_ROLE, or AFU_ROW_CORNER, else
+# slow.
 
 set ::afu_row_root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -44,25 +45,38 @@ proc afu_row_port_clock {clock period hold setup} {
   set file [file join $views afu_[afu_row_views_corner]_latency.tcl]
   if {![file exists $file]} { error "afu_row_port_clock: $file is missing (make views writes it)" }
   source $file
-  if {![info exists afu_clock_latency($clock)]} { error "afu_row_port_clock: $file gives no latency for $clock" }
+  foreach array {afu_clock_latency_late afu_clock_latency_early} {
+    if {![info exists ${array}($clock)]} { error "afu_row_port_clock: $file gives no $array for $clock" }
+  }
 
+  # A register taken as reference gives a budget its late clock arrival in setup and its early one
+  # in hold, and so does the port clock: late and early each at the macros' pins and inside them.
   # Before the row's tree is built the clock is ideal and reaches the macro pins at its edge.
-  set sum 0.0
+  set late 0.0
+  set early 0.0
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks $clock]
+    # OpenSTA crashes (a segmentation fault) when a pin's arrival is read before any search has
+    # run, so one path search comes first.
+    find_timing_paths -path_delay max -group_path_count 1
     foreach macro $macros {
       set pin [get_pins [get_full_name $macro]/$clock]
-      set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      set late [expr {$late + [get_property $pin arrival_max_rise] / 4.0}]
+      set early [expr {$early + [get_property $pin arrival_min_rise] / 4.0}]
     }
   }
-  set latency [expr {$sum / 4.0 + $afu_clock_latency($clock)}]
+  set latency_late [expr {$late + $afu_clock_latency_late($clock)}]
+  set latency_early [expr {$early + $afu_clock_latency_early($clock)}]
+  set latency [expr {($latency_late + $latency_early) / 2.0}]
   set ::afu_row_port_latency($clock) $latency
 
   create_clock -name $name -period $period
   set_clock_uncertainty -setup $setup [get_clocks $name]
   set_clock_uncertainty -hold $hold [get_clocks $name]
-  set_clock_latency $latency [get_clocks $name]
-  puts "afu_row_port_clock: $name at [format %.3f $latency] ns, [format %.3f [expr {$sum / 4.0}]] at the macros' $clock pins and\
-    $afu_clock_latency($clock) inside them ([afu_row_views_corner] corner)"
+  set_clock_latency -max $latency_late [get_clocks $name]
+  set_clock_latency -min $latency_early [get_clocks $name]
+  puts "afu_row_port_clock: $name at [format %.3f $latency_early] to [format %.3f $latency_late] ns,\
+    [format %.3f $early] to [format %.3f $late] at the macros' $clock pins and\
+    $afu_clock_latency_early($clock) to $afu_clock_latency_late($clock) inside them ([afu_row_views_corner] corner)"
   return [list -clock $name]
 }

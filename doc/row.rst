@@ -166,7 +166,9 @@ that reference:
   virtual clock (``clk_ports``, ``reg_clk_ports``) whose latency is the
   mean arrival at the four macros' clock pins plus the macro's own mean
   insertion delay at the corner of the session, which ``make views``
-  writes beside each Liberty view (``afu_CORNER_latency.tcl``).
+  writes beside each Liberty view (``afu_CORNER_latency.tcl``). Both terms
+  are taken late for setup and early for hold (``set_clock_latency -max``
+  and ``-min``), as the reference register's arrival is taken flat.
 - Before the views exist (the early run in CI), the macro's clock pin
   clocks nothing and the virtual clock has no latency.
 
@@ -175,6 +177,14 @@ The ports of one clock that meet a macro pin timed against the other
 register-port front end) are bounded to one ``clk`` period without a hold
 check, as the macro bounds its own crossings. In shift mode the tester
 holds ``reg_clk`` low, since each macro's clock mux passes ``clk``.
+``signoff/afu_row.toml`` lists these crossings, and the resets, with their
+reasons: sign-off's reset scheme wants the synchronizer's flops, which the
+view hides, so the row lists the resets as ``other`` and each macro's own
+run checks the synchronizers.
+
+The row's synthesized netlist is its four instances and no other cell, so
+its planned size (``cells`` in ``signoff/afu_row.toml``) is 4; the strip's
+1,098 cells come from the flow.
 
 The mirrored trees bring ``clk`` to the four macro pins about 1.0 ns after
 the row's pin at the slow corner. The flow runs no timing repair, since

@@ -10,13 +10,14 @@ file                       contents
 =========================  =====================================================
 ``afu.gds``                the macro's GDS, as the flow merged it
 ``afu.lef``                abstract: outline, pins, obstructions
-``afu.v``                  final netlist
+``afu.v``                  final netlist, antenna diodes included
 ``afu_slow.lib``           timing model at 1.08 V, 125 C (SRAMs at 125 C)
 ``afu_typ.lib``            timing model at 1.20 V, 25 C
 ``afu_fast.lib``           timing model at 1.32 V, -40 C (SRAMs at -55 C)
 ``afu_slow.spef`` etc.     the parasitics that each model was written from
 ``afu_slow_latency.tcl``   the mean clock arrival at the flops, each clock, at
-etc.                       that corner (Tcl, generated beside each model)
+etc.                       that corner: midway, late and early (Tcl, generated
+                           beside each model)
 ``afu.sdc``                functional constraints as the timer read them
 ``afu_scan_chains.tsv``    scan chains: chain, position, instance, edge
 =========================  =====================================================
@@ -53,10 +54,33 @@ gives:
 It leaves out port delays, loads and derates, so the level above applies
 its own. The macro's port budgets count from the mean clock arrival at its
 flops, which the model does not give, so the same session writes that mean
-for ``clk`` and ``reg_clk`` into ``afu_CORNER_latency.tcl``. The row's
-constraints read it (*Row of four macros*, section Timing). Clock
-uncertainty is not in the model either. The models hold functional mode
-only, with ``test_mode`` and ``scan_en`` low.
+for ``clk`` and ``reg_clk`` into ``afu_CORNER_latency.tcl``: midway between
+early and late, and the mean late and the mean early arrival with the
+constraints' derates, which a register taken as reference gives a budget in
+setup and in hold. The row's constraints read it (*Row of four macros*,
+section Timing). Clock uncertainty is not in the model either. The models
+hold functional mode only, with ``test_mode`` and ``scan_en`` low.
+
+The level above derates the model's clock-to-output arcs as cells, but not
+its setup and hold checks, which would then leave out the on-chip variation
+of the macro's own data and clock paths: about 5% of both, up to 0.30 ns
+of hold on ``rp_wdata[6]`` at the slow corner, where the data passes three
+delay cells. So each input check is measured again, in a session of its own
+before the model's (``flow/views/measure_inputs.tcl``, with
+``flow/views/input_checks.tcl``): the data delay from the pin less the
+capture clock's insertion plus the register's setup, or the reverse for
+hold, worst over every endpoint, from an unclocked arrival at zero, once
+without derates and once with them. The writer refuses the model unless
+every setup and hold arc equals the first figure within 1 ps, and then
+writes the second in its place. All 266 checks are scalars, since the
+inputs have no slew.
+
+The timer's netlist is written from the database by
+``flow/views/write_netlist.tcl``. The flow's ``6_final.v`` leaves out every
+physical-only cell, the antenna diodes too, whose pins load their nets: on
+``rp_wdata[6]`` a buffer drove three diodes, 3.9 fF, and the hold check read
+15 ps apart at the typical corner. The written netlist keeps every cell with
+a signal pin and leaves out only fill and decap.
 
 The session reads ``constraints/afu_views.sdc``, which is
 ``afu_func.sdc`` without its driving cells. OpenSTA has no command that
@@ -95,15 +119,15 @@ run of its own (``--only parasitics``, into ``build/signoff/afu.views``);
 Checking the views
 ------------------
 
-``make check-views`` times the macro in OpenSTA on its final netlist and each
-corner's SPEF, with the views constraints, and compares every arc of that
-corner's view with the figure that the timer gives for it:
+``make check-views`` times the macro in OpenSTA on its netlist (``afu.v``)
+and each corner's SPEF, with the views constraints, and compares every arc
+of that corner's view with the figure that the timer gives for it:
 
-- input setup and hold to each clock edge, for a rising and a falling input:
-  the data delay from the pin less the capture clock's insertion plus the
-  register's setup, or the reverse for hold, worst over all endpoints. As in
-  the model, each input starts from an unclocked arrival at zero, and
-  derates are off.
+- input setup and hold to each clock edge, for a rising and a falling input,
+  measured as the writer measures them (``input_checks.tcl``), with the
+  derates. Here the check holds the file and the netlist to the database's
+  figures; whether the method is right is judged by the flat timing of the
+  row below.
 - clock-to-output for each launching edge and output edge, at the
   constraints' 10 fF, against both the latest and the earliest arrival,
   since one table serves both.
@@ -147,80 +171,84 @@ fails when:
 The views may be pessimistic by any amount. The last rule bounds how far a
 boundary can pass on the views while it fails flat.
 
+Paths under a ``set_max_delay -ignore_clock_latency`` bound form boundaries
+of their own, marked *(bounded)*: the resets, and in functional mode the
+``clk`` to ``reg_clk`` crossing from ``scan_in[3]`` into chain 3 and from the
+register-port flops out of ``scan_out``. A view folds the macro's clock
+insertion into its check, and such a bound leaves clock latency out, so on
+the views those paths read optimistic by about that insertion (2.4 ns at
+the slow corner). The flat figure alone judges them: the table prints
+*flat judges* and the rule on optimism does not apply.
+
 The row's port budgets count from the mean clock arrival at its registers.
 Flat, those are the macros' flops, about 2.4 ns behind the macro's clock pin
-at the slow corner. On the views the registers are the macros' clock pins
-themselves, so every budget at the row's ports moves by that insertion:
-inputs gain setup slack and lose hold slack, outputs the reverse. The table
-prints both references for each corner.
+at the slow corner, and the reference register's arrival is late in setup
+and early in hold. On the views, a virtual clock stands in, whose latency is
+the mean arrival at the macros' clock pins plus the macro's mean insertion
+from its latency file, late for setup and early for hold
+(``constraints/afu_row_ports.tcl``). The table prints both references,
+midway, for each corner.
 
 Results
 -------
 
 We ran ``make views``, ``make check-views`` and ``make check-flat-row`` on the
-routed database after the ECO stage, with the row's routed netlist and SPEF.
-The views came out in about three minutes with four threads, the sign-off
-extraction included.
+final layout of afu (the shift-hold stage, run r06) and the row routed on
+these views (run r07). The views come out in about three and a half minutes,
+the sign-off extraction included.
 
-``make check-views`` passes at all three corners, with 650 arcs each:
+``make check-views`` passes at all three corners, with 650 arcs each. The
+input checks and the insertion agree to 0.1 ps. The worst output arc is
+``eo_i[8]``, 1.55% late at the slow corner (46 ps), 1.56% at the typical and
+1.48% (``eo_i[0]``) at the fast one; that error grew from under 0.4% once
+the timer's netlist kept the antenna diodes, and its cause has not been
+looked into. The fault ``views_parasitics`` fails the check with 613 of
+650 arcs out.
 
-======  ===========================  ====================  =========
-corner  worst output arc             worst input check     insertion
-======  ===========================  ====================  =========
-slow    0.38% (``scan_out[6]``)      0.8 ps                exact
-typ     0.35% (``scan_out[6]``)      0.8 ps                exact
-fast    0.29% (``scan_out[6]``)      0.7 ps                exact
-======  ===========================  ====================  =========
-
-Without the correction of the output tables, 88 slow-corner arcs of
-``scan_out``, ``res_data`` and ``res_valid`` missed, the worst by 0.92 ns.
-The final netlist lacks the antenna diodes of the database, so their pin
-capacitance (a few hundred diodes) is missing on the timer's side of the
-comparison. The remaining error of the outputs is that of a shared driver:
-the last flop of a scan chain that also drives ``res_data[0]`` sees both
-ports' loads, which one arc per port cannot hold.
-
-``make check-flat-row`` fails. The worst slack in ns over the four
+``make check-flat-row`` passes. The worst slack in ns over the four
 instances, functional mode:
 
-============================  =====  ======  ======  ======  ======
-boundary                      check  flat    views   flat    views
-                                     slow    slow    fast    fast
-============================  =====  ======  ======  ======  ======
-stream into ``u_afuK``        setup  2.140   4.915   3.183   4.397
-stream into ``u_afuK``        hold   0.605   -1.594  0.243   -0.722
-``u_afuK`` to ``u_afuK+1``    setup  4.309   4.519   6.673   6.754
-``u_afuK`` to ``u_afuK+1``    hold   0.922   1.068   0.352   0.417
-stream out of ``u_afuK``      setup  1.522   -1.082  3.084   1.943
-stream out of ``u_afuK``      hold   0.361   2.723   0.106   1.141
-image into ``u_afuK``         hold   0.485   -1.705  0.158   -0.805
-image out of ``u_afuK``       setup  3.793   0.974   4.436   3.227
-register into ``u_afuK``      hold   1.714   -0.443  0.277   -0.635
-scan into ``u_afuK``          setup  -4.985  -2.223  -4.470  -3.270
-scan into ``u_afuK``          hold   -0.734  -2.902  -0.708  -1.665
-scan out of ``u_afuK``        setup  3.025   -0.697  4.167   2.673
-reset into ``u_afuK``         setup  3.247   5.695   4.215   5.267
-============================  =====  ======  ======  ======  ======
+==================================  =====  ======  ======  ======  ======
+boundary                            check  flat    views   flat    views
+                                           slow    slow    fast    fast
+==================================  =====  ======  ======  ======  ======
+stream into ``u_afu0``              setup  1.921   1.941   3.161   3.148
+stream into ``u_afu0``              hold   0.541   0.534   0.146   0.160
+``u_afuK`` to ``u_afuK+1``          setup  4.287   4.277   6.702   6.691
+``u_afuK`` to ``u_afuK+1``          hold   1.016   1.048   0.362   0.374
+stream out of ``u_afu3``            setup  1.807   1.393   3.122   2.964
+stream out of ``u_afu3``            hold   0.531   0.234   0.220   0.072
+image into ``u_afuK``               setup  0.840   0.889   3.322   3.313
+image into ``u_afuK``               hold   0.544   0.511   0.130   0.140
+image out of ``u_afuK``             setup  3.623   2.996   4.337   4.113
+image out of ``u_afuK``             hold   0.703   0.513   0.248   0.131
+register into ``u_afuK``            setup  8.868   8.914   11.521  11.532
+register into ``u_afuK``            hold   1.862   1.835   0.316   0.311
+register out of ``u_afuK``          setup  9.627   9.137   11.780  11.581
+register out of ``u_afuK``          hold   1.638   1.421   0.236   0.132
+scan into ``u_afuK``                setup  2.568   2.721   3.980   3.999
+scan into ``u_afuK``                hold   0.504   0.494   0.150   0.163
+scan out of ``u_afuK``              setup  2.715   2.360   4.012   3.877
+scan out of ``u_afuK``              hold   0.606   0.278   0.234   0.073
+scan into ``u_afuK`` (bounded)      setup  0.055   6.152   2.953   5.540
+scan out of ``u_afuK`` (bounded)    setup  4.159   1.390   4.693   3.534
+reset into ``u_afuK`` (bounded)     setup  3.160   5.520   4.188   5.201
+==================================  =====  ======  ======  ======  ======
 
-Along the stream the views are optimistic by 0.15 to 0.21 ns at the slow
-corner and 0.07 to 0.08 ns at the fast one, inside the bound. The model has
-no derates, and the row's derates reach only its delay arcs, so the capture
-clock inside the macro is never derated early.
+Outside the bounded rows the views read from 0.63 ns pessimistic to
+0.15 ns optimistic against flat. In shift mode, timed flat only, the worst
+setup slack is 12.87 ns and the worst hold slack 0.458 ns (slow) and
+0.152 ns (fast). The bounded crossing from ``scan_in[3]`` keeps 55 ps of
+setup flat at the slow corner; it is read only in test mode, where every
+flop runs on ``clk``.
 
-Three causes make the check fail:
-
-- The port budgets move by the macro's insertion. The reference is 3.40 ns
-  flat and 0.93 ns on the views at the slow corner (1.48 and 0.42 ns fast),
-  so every input misses hold on the views and every input passes setup on
-  them by 2.2 to 3.0 ns more than flat. Timed on its views with its
-  constraints as they are, the row hides setup misses at its ports.
-- ``scan_in[3]`` enters chain 3 at a flop clocked by ``reg_clk``. The row's
-  functional constraints have none of the macro's exceptions between
-  ``clk`` and ``reg_clk``, so that crossing (and every crossing inside the
-  macros, flat) is timed as a synchronous path: -4.99 ns setup and -0.73 ns
-  hold flat.
-- In shift mode, the same input misses hold flat by 30 ps (slow) and 35 ps
-  (fast) at ``u_afu1``.
+Three faults were found on the way and mended: without the derated checks,
+``make check-flat-row`` read the views up to 0.52 ns optimistic on the
+register port; with one latency for setup and hold, 0.32 ns on the scan
+inputs; and with the flow's final netlist, ``rp_wdata[6]`` missed the views
+check by 3.2% at the typical and fast corners. The earlier run r04 of this
+check failed on the reference and on the ``clk`` to ``reg_clk`` crossing,
+both since constrained in the row (*Row of four macros*, section Timing).
 
 Not checked: the views in shift mode, the views' antenna data (the abstract
 has none), and power in the Liberty files, which ``write_timing_model``

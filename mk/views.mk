@@ -9,7 +9,7 @@ VIEWS_LAYOUT := $(shell sed -n 's/^layout *= *"\(.*\)"/\1/p' signoff/afu.toml)
 VIEWS_DB := $(subst $$layout,$(VIEWS_LAYOUT),$(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/afu.toml))
 endif
 VIEWS_RESULTS = $(patsubst %/,%,$(dir $(VIEWS_DB)))
-VIEWS_NETLIST = $(VIEWS_RESULTS)/6_final.v
+VIEWS_NETLIST = $(VIEWS)/afu.v
 VIEWS_SDC = constraints/afu_views.sdc
 VIEWS_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
@@ -52,11 +52,16 @@ $(VIEWS)/afu_slow.lib: $(call views_spef,slow)
 $(VIEWS)/afu_typ.lib: $(call views_spef,typ)
 $(VIEWS)/afu_fast.lib: $(call views_spef,fast)
 
-$(VIEWS)/afu_%.lib: $(VIEWS_DB) $(VIEWS_SDC) constraints/afu_func.sdc flow/views/write_timing_view.tcl
+# Its input checks are measured with derates in a session before (measure_inputs.tcl).
+$(VIEWS)/afu_%.lib: $(VIEWS_DB) $(VIEWS_SDC) constraints/afu_func.sdc flow/views/write_timing_view.tcl \
+                    flow/views/measure_inputs.tcl flow/views/input_checks.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBERTY="$(call views_liberty,$*)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(filter %.spef,$^) \
+	VIEWS_SDC=$(VIEWS_SDC) VIEWS_CHECKS=$(VIEWS_WORK)/inputs_$*.tsv \
+	openroad -exit -no_init flow/views/measure_inputs.tcl
+	VIEWS_LIBERTY="$(call views_liberty,$*)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(filter %.spef,$^) \
 	VIEWS_SDC=$(VIEWS_SDC) VIEWS_CORNER=$* VIEWS_LIB=$@ VIEWS_READ_SDC=$(VIEWS_WORK)/afu_$*.sdc \
-	VIEWS_LATENCY=$(VIEWS)/afu_$*_latency.tcl \
+	VIEWS_LATENCY=$(VIEWS)/afu_$*_latency.tcl VIEWS_CHECKS=$(VIEWS_WORK)/inputs_$*.tsv \
 	openroad -exit -no_init flow/views/write_timing_view.tcl
 
 $(VIEWS)/afu_slow.spef: $(call views_spef,slow)
@@ -78,9 +83,10 @@ $(VIEWS)/afu.gds: $(VIEWS_DB)
 	mkdir -p $(VIEWS)
 	cp $(VIEWS_RESULTS)/6_final.gds $@
 
-$(VIEWS)/afu.v: $(VIEWS_NETLIST)
+# The netlist keeps the antenna diodes, which the flow's final netlist leaves out.
+$(VIEWS)/afu.v: $(VIEWS_DB) flow/views/write_netlist.tcl
 	mkdir -p $(VIEWS)
-	cp $< $@
+	NETLIST_DB=$(VIEWS_DB) NETLIST_OUT=$@ openroad -exit -no_init flow/views/write_netlist.tcl
 
 $(VIEWS)/afu_scan_chains.tsv: build/afu/scan_chains.tsv
 	mkdir -p $(VIEWS)
@@ -91,7 +97,7 @@ $(VIEWS)/afu_scan_chains.tsv: build/afu/scan_chains.tsv
 
 check-views: check-views-slow check-views-typ check-views-fast
 
-check-views-%: $(VIEWS)/afu_%.lib $(VIEWS_NETLIST)
+check-views-%: $(VIEWS)/afu_%.lib $(VIEWS_NETLIST) flow/views/compare_views.tcl flow/views/input_checks.tcl
 	VIEWS_LIBERTY="$(call views_liberty,$*)" VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(call views_spef,$*) \
 	VIEWS_SDC=$(VIEWS_SDC) VIEWS_LIB=$< VIEWS_TABLE=$(VIEWS_WORK)/compare_$*.tsv \
 	sta -no_splash -exit flow/views/compare_views.tcl
@@ -99,7 +105,7 @@ check-views-%: $(VIEWS)/afu_%.lib $(VIEWS_NETLIST)
 # FLAT TIMING OF THE ROW
 # The row's routed netlist and SPEF once its run has them, else its synthesized netlist alone.
 VIEWS_ROW_RESULTS = build/afu_row_layout/results/ihp-sg13g2/afu_row/base
-VIEWS_ROW_NETLIST = $(firstword $(wildcard $(VIEWS_ROW_RESULTS)/6_final.v) build/afu_row/synth.v)
+VIEWS_ROW_NETLIST = $(if $(wildcard $(VIEWS_ROW_RESULTS)/6_final.odb),$(VIEWS_WORK)/afu_row.v,build/afu_row/synth.v)
 VIEWS_ROW_SPEF = $(wildcard $(VIEWS_ROW_RESULTS)/6_final.spef)
 VIEWS_ROW_REPORTS = $(foreach corner,slow fast,$(VIEWS_WORK)/row_flat_$(corner)_func.tsv \
                       $(VIEWS_WORK)/row_flat_$(corner)_shift.tsv $(VIEWS_WORK)/row_views_$(corner)_func.tsv)
@@ -114,6 +120,11 @@ $(VIEWS_WORK)/row_flat_slow_func.tsv $(VIEWS_WORK)/row_flat_slow_shift.tsv: $(VI
 $(VIEWS_WORK)/row_flat_fast_func.tsv $(VIEWS_WORK)/row_flat_fast_shift.tsv: $(VIEWS_NETLIST) $(call views_spef,fast)
 $(VIEWS_WORK)/row_views_slow_func.tsv: $(VIEWS)/afu_slow.lib $(VIEWS)/afu_slow_latency.tcl
 $(VIEWS_WORK)/row_views_fast_func.tsv: $(VIEWS)/afu_fast.lib $(VIEWS)/afu_fast_latency.tcl
+
+# The row's netlist with its antenna diodes, as for afu.
+$(VIEWS_WORK)/afu_row.v: $(VIEWS_ROW_RESULTS)/6_final.odb flow/views/write_netlist.tcl
+	mkdir -p $(VIEWS_WORK)
+	NETLIST_DB=$< NETLIST_OUT=$@ openroad -exit -no_init flow/views/write_netlist.tcl
 
 # A report's name gives the timing (flat or views), the corner and the mode.
 row_part = $(word $(1),$(subst _, ,$*))

@@ -53,62 +53,26 @@ link_design afu
 set ::clock_tree_built 1
 
 # CONSTRAINTS WITHOUT PORT DELAYS
-# write_timing_model sets the port delays aside and times each input from an unclocked arrival at
-# zero, to which no exception that names a clock applies. The comparison does the same.
-rename set_input_delay views_set_input_delay
-rename set_output_delay views_set_output_delay
-proc set_input_delay {args} {}
-proc set_output_delay {args} {}
-try {
-  read_sdc $::env(VIEWS_SDC)
-} finally {
-  rename set_input_delay {}
-  rename set_output_delay {}
-  rename views_set_input_delay set_input_delay
-  rename views_set_output_delay set_output_delay
-}
-set_propagated_clock [all_clocks]
-set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [$clock sources] 0] }]
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} { set_input_delay 0 $port }
-}
-sta::set_use_default_arrival_clock 1
+source [file join [file dirname [info script]] input_checks.tcl]
+views_read_constraints $::env(VIEWS_SDC)
+set clock_ports [views_clock_ports]
 # The parasitics come after the constraints, because OpenSTA times a port load set after them as
 # if it were not there.
 read_spef $::env(VIEWS_SPEF)
-# write_timing_model sets derates aside, and the level above derates the view as a whole.
-unset_timing_derate
 
 # INPUT CHECKS
-# Each check is the data delay from the pin less the capture clock's insertion plus the register's
-# own setup, or the reverse for hold, worst over every endpoint.
-set measured [dict create]
+# With the constraints' derates, as the writer puts them into the view (input_checks.tcl).
+set measured [views_input_checks]
 proc keep_worst {key value} {
   global measured
   if {![dict exists $measured $key] || $value > [dict get $measured $key]} { dict set measured $key $value }
 }
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports} continue
-  foreach transition {rise fall} {
-    foreach path_end [find_timing_paths -${transition}_from $port -path_delay min_max \
-                        -group_path_count 1000000 -endpoint_path_count 1] {
-      if {[$path_end is_output_delay] || [$path_end is_unconstrained]} continue
-      set clock_edge [$path_end target_clk_edge]
-      if {$clock_edge eq "NULL"} continue
-      set data [$path_end data_arrival_time]
-      set insertion [$path_end target_clk_delay]
-      set check [$path_end margin]
-      set edge [expr {[$clock_edge transition] eq "^" ? "rising" : "falling"}]
-      set related [get_full_name [lindex [[$path_end target_clk] sources] 0]]
-      if {[$path_end min_max] eq "max"} {
-        keep_worst [list setup $name $related $edge $transition] [expr {($data - $insertion + $check) * 1e9}]
-      } else {
-        keep_worst [list hold $name $related $edge $transition] [expr {($insertion - $data + $check) * 1e9}]
-      }
-    }
-  }
-}
+
+# write_timing_model sets derates aside for the rest, and the level above derates the view's
+# clock-to-output arcs as a whole.
+unset_timing_derate
+# The output arrivals below are read from the graph, which only a search brings up to date.
+find_timing_paths -path_delay max -group_path_count 1
 
 # CLOCK TO OUTPUT
 # The latest and the earliest arrival at each output for each launching clock edge, at the load

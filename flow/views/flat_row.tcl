@@ -30,7 +30,11 @@ if {$::env(ROW_TIMING) eq "flat"} {
 # A boundary is one interface of one instance, in one direction: from the row's inputs into the
 # instance, from the instance to the row's outputs, or along the stream into the next instance.
 set families {stream {wi_* eo_*} image {res_*} register {rp_*} scan {scan_*} reset {rst_n reg_rst_n}}
-set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [$clock sources] 0] }]
+# The port clocks on the views are virtual and have no source.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] { lappend clock_ports [get_full_name $source] }
+}
 set row_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $clock_ports} { lappend row_inputs $port }
@@ -59,17 +63,22 @@ set report [open $::env(ROW_REPORT).part w]
 # latency of the port clock (constraints/afu_row_ports.tcl).
 set reference [expr {[info exists ::afu_row_port_latency(clk)] ? $::afu_row_port_latency(clk) : [mean_clock_arrival clk]}]
 puts $report "reference\t-\t[format %.4f $reference]\t-\t-"
+# Paths under a set_max_delay -ignore_clock_latency bound (the resets, and the clk to reg_clk
+# crossing on scan_in[3]) are kept apart, as NAME (bounded): a view folds the macro's clock
+# insertion into its check, which such a bound can't take out again, so only flat timing judges them.
 foreach {name arguments} $boundaries {
   foreach check {setup hold} side {max min} {
-    set worst ""
-    foreach path_end [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set worst [dict create]
+    foreach path_end [find_timing_paths {*}$arguments -path_delay $side -group_path_count 100000 -endpoint_path_count 4] {
       if {[$path_end is_unconstrained]} continue
-      if {$worst eq "" || [$path_end slack] < [$worst slack]} { set worst $path_end }
+      set kind [expr {[$path_end is_path_delay] ? "$name (bounded)" : $name}]
+      if {![dict exists $worst $kind] || [$path_end slack] < [[dict get $worst $kind] slack]} { dict set worst $kind $path_end }
     }
-    if {$worst eq ""} continue
-    set start [get_full_name [[[$worst path] start_path] pin]]
-    set end [get_full_name [$worst pin]]
-    puts $report [join [list $name $check [format %.4f [expr {[$worst slack] * 1e9}]] $start $end] \t]
+    dict for {kind path_end} $worst {
+      set start [get_full_name [[[$path_end path] start_path] pin]]
+      set end [get_full_name [$path_end pin]]
+      puts $report [join [list $kind $check [format %.4f [expr {[$path_end slack] * 1e9}]] $start $end] \t]
+    }
   }
 }
 close $report
