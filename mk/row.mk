@@ -25,3 +25,10 @@ row-feed-points:
 	AFU_ROW_DB=$(ROW_RESULTS)/6_final.odb AFU_ROW_MACRO=afu AFU_ROW_BUMP_PITCH=$(AFU_ROW_BUMP_PITCH) \
 	AFU_ROW_BUMPS=$(ROW_BUILD)/feed_points_row.toml AFU_ROW_CROSSINGS=$(ROW_BUILD)/feed_points_afu.toml \
 	openroad -exit -no_init flow/afu_row/feed_points.tcl
+
+# Picture of the row's final layout for the run record: the macros by their abstract.
+.PHONY: row-image
+row-image:
+	AFU_DEF=$(ROW_RESULTS)/6_final.def AFU_LEFS="$(AFU_LEFS) $(AFU_VIEWS)/afu.lef" AFU_IMAGE=$(ROW_BUILD)/afu_row_final.png \
+	AFU_LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp AFU_IMAGE_SIZE="2400 440" \
+	klayout -zz -r flow/scripts/placed_image.py

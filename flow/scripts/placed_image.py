@@ -11,4 +11,6 @@ view.load_layout(os.environ["AFU_DEF"], options, True)
 view.load_layer_props(os.environ["AFU_LAYER_PROPERTIES"])
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["AFU_IMAGE"], 1600, 1150)
+# AFU_IMAGE_SIZE: width and height in pixels, for a layout of another aspect (the row).
+width, height = (int(n) for n in os.environ.get("AFU_IMAGE_SIZE", "1600 1150").split())
+view.save_image(os.environ["AFU_IMAGE"], width, height)
