@@ -190,25 +190,24 @@ The mirrored trees bring ``clk`` to the four macro pins about 1.0 ns after
 the row's pin at the slow corner. The flow runs no timing repair, since
 each path is a port, one fixed buffer and a macro pin.
 
-On the views of run r04 the row's timing group passed at every corner
-with these constraints (setup +1.41 ns, hold +0.13 ns). The row on the
-views of run r06 has no finished sign-off run yet.
+On the views of run r07 (the macro of run r06, input checks derated) the
+row's sign-off timing passes at every corner in both modes: setup +0.880 ns
+(slow), hold +0.074 ns (fast, on ``eo_q[13]``).
 
 Runs
 ----
 
-The flow ran to ``6_final.odb`` and the merged ``6_final.gds`` on the views
-of the routed macro, and sign-off ran its layout and timing groups on them:
+Run r07 (commit c5df812) built the row to ``6_final.gds`` on the views of
+the macro of run r06 and ran ``signoff run signoff/afu_row.toml`` whole:
+29 groups pass, among them timing in both modes at three corners, DRC
+(862 rules, main and extra, 0 markers; the macros are black boxes checked
+by their own run), LVS, static drop (0.125% at 241.7 mW), coverage,
+mutants and levels. Its one failure was ``record``, since the row had no
+row in ``runs/signoff.csv`` yet. The DRC group took 2 h 18 min: with 1,098
+cells of its own the row is under the 10,000 cells above which sign-off
+leaves the kit's extra rules out, so ``[decks] extra_rules`` has no effect
+here, and the latch-up rules run flat on one thread.
 
-- placement, macros, grid, routing, antenna, power and static drop pass.
-  The antenna check cannot see into the macro's inputs, which is why the
-  diodes stand beside them.
-- Timing fails on the port budgets above, and on two points that lie in the
-  macro's views: ``i2_scan_out[6]`` leaves the macro with a slew of 2.64 ns
-  at the slow corner (limit 2.507 ns), and the ``scan_in`` inputs of each
-  macro need up to 2.8 ns more setup in functional mode than their 3.3 ns
-  budget leaves.
-- Shift mode has no clock on the macros' ``reg_clk`` pins, since the views
-  describe the functional mode alone.
-- DRC and LVS of the merged GDS were not run. The kit's DRC deck found
-  nothing in the row's own cells and wiring.
+The antenna check cannot see into the macro's inputs, which is why the
+diodes stand beside them. Flat timing of the row, against the views:
+*Hand-off views of afu*, section Flat timing of the row.

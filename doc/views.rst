@@ -202,8 +202,10 @@ input checks and the insertion agree to 0.1 ps. The worst output arc is
 ``eo_i[8]``, 1.55% late at the slow corner (46 ps), 1.56% at the typical and
 1.48% (``eo_i[0]``) at the fast one. The flow's netlist without the
 diodes gives the same 1.55% on ``eo_i[8]``, so the diodes are not its
-cause; the view is later than the timer there, and the cause has not been
-looked into (run r04 had 0.38% at worst, on another layout). The fault ``views_parasitics`` fails the check with 613 of
+cause. The view is later than the timer there: at 1 fF its table already
+gives 2.957 ns, where the timer gives 2.953 ns at the constraints' 10 fF.
+The cause has not been found (run r04 had 0.38% at worst, on another
+layout). The fault ``views_parasitics`` fails the check with 613 of
 650 arcs out.
 
 ``make check-flat-row`` passes. The worst slack in ns over the four

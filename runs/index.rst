@@ -89,3 +89,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 0
      - 873,038
      - `r06 <r06_closure/README.rst>`_
+   * - r07
+     - c5df812
+     - the row on derated views: GDS and sign-off of ``afu_row``
+     - +0.880 at the row's sign-off
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 8,589 (the row's own cells)
+     - `r07 <r07_row/README.rst>`_

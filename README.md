@@ -12,12 +12,18 @@ passes through unchanged, so the chip abuts four instances in a row
 ![afu routed](runs/r06_closure/afu_final_small.png)
 
 `afu` is signed off: `signoff run signoff/afu.toml` says SIGNOFF PASS on
-the layout of run r06 (commit 20211ce), with its hand-off views. The row
-is laid out on those views, but has no finished sign-off run.
+the layout of run r06 (commit 20211ce). The row, laid out on the views of
+that layout (run r07, commit c5df812), passes every check of its whole
+sign-off run but `record`, which failed only because the row had not yet
+been recorded in `runs/signoff.csv`.
+
+![afu_row routed](runs/r07_row/afu_row_final_small.png)
 
 ## Targets and results
 
-Figures come from commit 20211ce (run r06) unless a row says otherwise.
+Figures of `afu` come from commit 20211ce (run r06), and those of the views
+and of `afu_row` from commit c5df812 (run r07), with the layout of `afu`
+unchanged between them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,9 +44,14 @@ Figures come from commit 20211ce (run r06) unless a row says otherwise.
 | routing | no violation | 0 violations; sign-off routing and antenna pass | r06 |
 | IR drop | 2% in `afu` | 0.10% at 60.3 mW | sign-off, r06 |
 | DRC, LVS | clean | LVS passes; 0 DRC markers (main rules, extra rules left out as at a release) | sign-off, r06 |
-| views against the macro | 3% | slow: 650 arcs within 3%; typ and fast: one hold arc (`rp_wdata[6]`) 3.2% off (open) | `make check-views`, r06 |
-| line and branch coverage | 90% | `afu` 99.46% and 98.64%; `afu_row` 99.46% and 98.94% | sign-off, r06 |
-| mutants caught | 85% of 30, 70% of 20 in control | `afu` 29 of 30 and 20 of 20; row's own bench 28 of 30 and 19 of 20 | sign-off, r06 (`afu`); CI (row) |
+| views against the macro | 3% | 650 arcs a corner within 3%: input checks and insertion within 0.1 ps, outputs within 1.56% (`eo_i[8]`) | `make check-views`, r07 |
+| row: setup WNS, slow corner | 0 ns | +0.880 ns on the views (functional), +18.59 ns in shift | sign-off of `afu_row`, r07 |
+| row: hold WNS | 0 ns | +0.074 ns (fast, both modes) | sign-off of `afu_row`, r07 |
+| row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.63 ns pessimistic to 0.15 ns optimistic; worst flat slack +0.055 ns (bounded `scan_in[3]` crossing) | `make check-flat-row`, r07 |
+| row: IR drop | 1% in `afu_row` | 0.125% at 241.7 mW | sign-off of `afu_row`, r07 |
+| row: DRC, LVS | clean | 0 markers (862 rules, extra rules included), LVS passes | sign-off of `afu_row`, r07 |
+| line and branch coverage | 90% | `afu` 99.46% and 98.64%; `afu_row` 99.46% and 98.94% | sign-off, r06 (`afu`), r07 (`afu_row`) |
+| mutants caught | 85% of 30, 70% of 20 in control | `afu` 29 of 30 and 20 of 20; `afu_row` 28 of 30 and 19 of 20 | sign-off, r06 (`afu`), r07 (`afu_row`) |
 | four-state simulation from power-up (R7) | no X on a control output | passes | `make check-four-state`, CI |
 
 ## What is closed and what is open
@@ -58,19 +69,24 @@ and shift-hold stages (`doc/flow.rst`), the row's port budgets counted from
 the macros' flops, and `make signoff` run end to end once (run r05, commit
 4b5a104, which the later fixes of commit 20211ce address).
 
+Also closed (run r07): the views carry the macro's on-chip variation in
+their input checks and a late and early clock reference, their timing
+netlists keep the antenna diodes, `make check-views` passes at all three
+corners, `make check-flat-row` passes, and the row's whole sign-off run
+passes every check of the design.
+
 Open:
 
-- `afu_row`: its sign-off run on the views of run r06, and `make
-  check-flat-row`, had not finished when these figures were taken. On the
-  views of run r04 its timing group passed. Run r05 found the row's gatesim
-  failing from a random start, which the bench's reset now covers
-  (commit 20211ce).
-- `make check-views` misses one hold arc at the typical and fast corners
-  (`rp_wdata[6]`, 3.2% against 3%), see run r06.
+- `afu_row` is not signed off yet: its run r07 failed `record` alone, for
+  want of a recorded row in `runs/signoff.csv`. A whole run with `--record`
+  is needed (2 h 25 min, most of it in the kit's latch-up rules).
+- The views' output arcs are up to 1.56% late (`eo_i[8]`, 46 ps at the slow
+  corner), within the 3% limit; the cause is not found.
 - Bench gaps in `signoff/pending`: four surviving mutants that no port shows,
   `LANES` = 1 not simulated, a pulse dropped while its job waits.
 - The locked cell count (64,000) misstates the requirements' "about
-  32,000"; the measured count passes under it.
+  32,000"; the measured count passes under either. Listed in
+  `signoff/pending` as `size/cells`.
 
 ## RTL freeze
 
@@ -105,7 +121,7 @@ command. Only its SIGNOFF PASS signs the design off.
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed and on the final layout |
 | `make check-clock-tree`, `make check-clock-tree-final` | insertion delay, skew and SRAM lead after the tree and on the final layout |
 | `make check-scan-shift`, `make check-four-state` | the scan shift and four-state simulations |
-| `make row-final`, `make check-flat-row` | the row's layout and its flat timing against the views |
+| `make row-final`, `make check-flat-row`, `make row-image` | the row's layout, its flat timing against the views, and its picture |
 | `make signoff` | both levels to GDS and every check, own scripts included; the sign-off run of `afu` goes on beside the row's flow |
 | `python3 tests/make_cases.py` | regenerates the bench's vectors from the model |
 
