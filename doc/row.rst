@@ -203,7 +203,8 @@ the macro of run r06 and ran ``signoff run signoff/afu_row.toml`` whole:
 (862 rules, main and extra, 0 markers; the macros are black boxes checked
 by their own run), LVS, static drop (0.125% at 241.7 mW), coverage,
 mutants and levels. Its one failure was ``record``, since the row had no
-row in ``runs/signoff.csv`` yet. The DRC group took 2 h 18 min: with 1,098
+row in ``runs/signoff.csv`` yet; a second whole run with ``--record`` says
+SIGNOFF PASS. The DRC group took 2 h 18 min: with 1,098
 cells of its own the row is under the 10,000 cells above which sign-off
 leaves the kit's extra rules out, so ``[decks] extra_rules`` has no effect
 here, and the latch-up rules run flat on one thread.

@@ -91,7 +91,7 @@ reported by the flow. A dash is a figure that the stage does not give.
      - `r06 <r06_closure/README.rst>`_
    * - r07
      - c5df812
-     - the row on derated views: GDS and sign-off of ``afu_row``
+     - the row on derated views: GDS and sign-off of ``afu_row`` (SIGNOFF PASS)
      - +0.880 at the row's sign-off
      - 0
      - +0.074

@@ -17,3 +17,16 @@ afu,setup_slack_ns,0.106877
 afu,synth_cells,47497
 afu,timed_endpoints,23913
 afu,wire_length_um,2.90142e+06
+afu_row,cell_area_um2,8589.37
+afu_row,core_area_um2,1.04365e+07
+afu_row,die_area_um2,1.04789e+07
+afu_row,excepted_endpoints,72
+afu_row,exceptions,13
+afu_row,hold_slack_ns,0.074049
+afu_row,max_delays_ns,33.333
+afu_row,period_ns,8.333
+afu_row,power_mw,241.673
+afu_row,setup_slack_ns,0.880454
+afu_row,synth_cells,0
+afu_row,timed_endpoints,866
+afu_row,wire_length_um,68017.6

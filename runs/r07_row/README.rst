@@ -42,9 +42,13 @@ mutants                      28 of 30, 19 of 20 in control
 levels                       ``afu`` passed on the same GDS (run r06)
 ===========================  =====================================================
 
-A second whole run with ``--record`` was started to write the row's figures
-into ``runs/signoff.csv``; its result is in the README when it ended before
-this record was committed, and otherwise in the next record.
+A second whole run, ``make signoff-row SIGNOFF_FLAGS=--record`` at commit
+8b942fd (the same design inputs), wrote the row's figures into
+``runs/signoff.csv`` and says, with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS afu_row: 29 passed; not applicable: frozen, rebuilt, goals, faults, record
 
 Own checks
 ----------

@@ -13,9 +13,9 @@ passes through unchanged, so the chip abuts four instances in a row
 
 `afu` is signed off: `signoff run signoff/afu.toml` says SIGNOFF PASS on
 the layout of run r06 (commit 20211ce). The row, laid out on the views of
-that layout (run r07, commit c5df812), passes every check of its whole
-sign-off run but `record`, which failed only because the row had not yet
-been recorded in `runs/signoff.csv`.
+that layout (run r07, commit c5df812), is signed off too: a second whole
+run, with `--record` (commit 8b942fd, same design inputs), says SIGNOFF PASS
+for `afu_row` and wrote its figures into `runs/signoff.csv`.
 
 ![afu_row routed](runs/r07_row/afu_row_final_small.png)
 
@@ -73,13 +73,11 @@ Also closed (run r07): the views carry the macro's on-chip variation in
 their input checks and a late and early clock reference, their timing
 netlists keep the antenna diodes, `make check-views` passes at all three
 corners, `make check-flat-row` passes, and the row's whole sign-off run
-passes every check of the design.
+passes every check of the design; the run with `--record` says SIGNOFF
+PASS.
 
 Open:
 
-- `afu_row` is not signed off yet: its run r07 failed `record` alone, for
-  want of a recorded row in `runs/signoff.csv`. A whole run with `--record`
-  is needed (2 h 25 min, most of it in the kit's latch-up rules).
 - The views' output arcs are up to 1.56% late (`eo_i[8]`, 46 ps at the slow
   corner), within the 3% limit; the cause is not found.
 - Bench gaps in `signoff/pending`: four surviving mutants that no port shows,
