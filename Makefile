@@ -1,12 +1,18 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+
+# THREADS
+# Every stage runs at a fixed thread count, since the placer, the tree builder and the router give a
+# different layout at a different count. A NUM_CORES on the command line is ignored.
+override AFU_THREADS := 8
+override ROW_THREADS := 4
+override SIGNOFF_JOBS := 8
 
 AFU_BUILD = $(CURDIR)/build/afu
 AFU_RESULTS = $(AFU_BUILD)/results/ihp-sg13g2/afu/base
 AFU_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
            $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 AFU_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(AFU_BUILD) NUM_CORES=$(NUM_CORES)
+           DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(AFU_BUILD) NUM_CORES=$(AFU_THREADS)
 AFU_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/afu.json)
 
 # STAGE INPUTS
@@ -75,7 +81,7 @@ check-floorplan:
 LAYOUT_BUILD = $(CURDIR)/build/afu_layout
 LAYOUT_RESULTS = $(LAYOUT_BUILD)/results/ihp-sg13g2/afu/base
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(LAYOUT_BUILD) NUM_CORES=$(NUM_CORES)
+           DESIGN_CONFIG=$(CURDIR)/flow/afu/config.mk WORK_HOME=$(LAYOUT_BUILD) NUM_CORES=$(AFU_THREADS)
 AFU_SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
@@ -226,12 +232,12 @@ layout-image:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_STEPS = final check-clock-tree-final check-layout check-scan-shift check-four-state views check-views
 SIGNOFF_ROW_STEPS = signoff-row check-flat-row
-SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-afu signoff-row
 
+SIGNOFF_AFU_JOBS = $(SIGNOFF_JOBS)
 signoff-afu:
-	signoff run signoff/afu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/afu
+	signoff run signoff/afu.toml -j $(SIGNOFF_AFU_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/afu
 
 signoff-row:
 	signoff run signoff/afu_row.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/afu_row
@@ -243,7 +249,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "make signoff: signoff-afu, beside row-final"; \
-	$(MAKE) --no-print-directory signoff-afu SIGNOFF_JOBS=6 & afu=$$!; \
+	$(MAKE) --no-print-directory signoff-afu SIGNOFF_AFU_JOBS=6 & afu=$$!; \
 	$(MAKE) --no-print-directory row-final || failed="$$failed row-final"; \
 	wait $$afu || failed="$$failed signoff-afu"; \
 	for step in $(SIGNOFF_ROW_STEPS); do \

@@ -3,7 +3,7 @@ ROW_BUILD = $(CURDIR)/build/afu_row_layout
 ROW_RESULTS = $(ROW_BUILD)/results/ihp-sg13g2/afu_row/base
 AFU_VIEWS ?= $(CURDIR)/build/afu_views
 ROW_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/afu_row/config.mk WORK_HOME=$(ROW_BUILD) AFU_VIEWS=$(AFU_VIEWS)
+           DESIGN_CONFIG=$(CURDIR)/flow/afu_row/config.mk WORK_HOME=$(ROW_BUILD) AFU_VIEWS=$(AFU_VIEWS) NUM_CORES=$(ROW_THREADS)
 
 .PHONY: row-floorplan row-place row-final
 

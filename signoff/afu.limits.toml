@@ -58,3 +58,8 @@ max = 560
 figure = "dwell_cycles_per_two_lanes"
 value = "bench_dwell_cycles * bench_lanes / 2"
 max = 28000
+
+# Outline frozen at RTL freeze: die 1,878.24 x 1,345.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 2527511

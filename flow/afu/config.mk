@@ -42,6 +42,10 @@ export AFU_BANK_GAP = 100
 export AFU_CORE_MARGIN = 7.56
 export AFU_SRAM_HALO = 12
 export AFU_CORRIDOR = 80
+# The outline frozen at RTL freeze (commit 8c7abfb), which the floorplan script computed for that
+# netlist in run r04. The script still computes and prints its own.
+export AFU_FROZEN_CORE = 7.680 7.560 1870.560 1338.120
+export AFU_FROZEN_DIE = 0 0 1878.240 1345.680
 export PRE_FLOORPLAN_TCL = $(AFU_SCRIPTS)/outline.tcl
 export MAKE_TRACKS = $(AFU_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(AFU_SCRIPTS)/fastroute.tcl

@@ -43,6 +43,19 @@ set margin_y [expr {ceil($::env(AFU_CORE_MARGIN) / $row_h) * $row_h}]
 set ::env(CORE_AREA) [lmap value [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]] { format %.3f $value }]
 set ::env(DIE_AREA) [list 0 0 [format %.3f [expr {2 * $margin_x + $core_w}]] [format %.3f [expr {2 * $margin_y + $core_h}]]]
 
+# FROZEN OUTLINE
+# The outline is frozen with the RTL (Floorplan, RTL freeze in the specification). The computed one is
+# printed beside it; the frozen one is used, so that a change of synthesis cannot move the die.
+if {[info exists ::env(AFU_FROZEN_DIE)]} {
+  puts "OUTLINE computed core $::env(CORE_AREA), die $::env(DIE_AREA)"
+  set ::env(CORE_AREA) $::env(AFU_FROZEN_CORE)
+  set ::env(DIE_AREA) $::env(AFU_FROZEN_DIE)
+  lassign $::env(CORE_AREA) x0 y0 x1 y1
+  set core_w [expr {$x1 - $x0}]
+  set core_h [expr {$y1 - $y0}]
+  puts "OUTLINE frozen core $::env(CORE_AREA), die $::env(DIE_AREA)"
+}
+
 set plan [afu_arrangement {*}$::env(CORE_AREA)]
 set bank [afu_find_master RM_IHPSG13_1P_512x64_c2_bm_bist]
 set width_rule [expr {2 * [$bank getWidth] / double($dbu) + $::env(AFU_BANK_GAP)}]
