@@ -7,8 +7,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # MODE
 # Test mode in every macro: clock muxes pass clk and the reset synchronizers pass their pins.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable high in every macro.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the shift and capture cycles are both timed at the test clock.
 # The tester holds reg_clk low: each macro's clock mux passes clk in test mode. The macro's views
 # are those of functional mode, whose register-port pins time against reg_clk.
 set_case_analysis 0 [get_ports reg_clk]
@@ -32,8 +31,8 @@ set constraints [expr {[info exists ::env(AFU_ROOT)] ? "$::env(AFU_ROOT)/constra
 source [file join $constraints afu_row_ports.tcl]
 set test_clock [afu_row_port_clock clk 40.0 0.05 0.25]
 
-set_input_delay {*}$test_clock -max 10.0 [get_ports {i*_scan_in[*]}]
-set_input_delay {*}$test_clock -min 0.0 [get_ports {i*_scan_in[*]}]
+set_input_delay {*}$test_clock -max 10.0 [get_ports {i*_scan_in[*] scan_en}]
+set_input_delay {*}$test_clock -min 0.0 [get_ports {i*_scan_in[*] scan_en}]
 set_output_delay {*}$test_clock -max 10.0 [get_ports {i*_scan_out[*]}]
 set_output_delay {*}$test_clock -min 0.0 [get_ports {i*_scan_out[*]}]
 

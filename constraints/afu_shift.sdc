@@ -7,9 +7,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
 # Test mode: the clock mux passes clk and the reset synchronizers pass their pins straight through.
+# scan_en is left free, so that both the shift and the capture cycles are timed at the test clock.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable high: every scan flop takes SCD and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -26,8 +25,8 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set test_clock [at_mean_arrival clk]
 
-set_input_delay {*}$test_clock -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$test_clock -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$test_clock -max 10.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$test_clock -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$test_clock -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_clock -min 0.0 [get_ports {scan_out[*]}]
 
