@@ -95,17 +95,28 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(AFU_RESULTS)/3_place.odb $(STAMPS)/afu_cts.sum
 	cp $(AFU_RESULTS)/3_place.odb $(AFU_RESULTS)/3_place.sdc $(LAYOUT_RESULTS)/
 	$(LAYOUT_FLOW) do-cts
 
+# clock_tree_check(database, liberty, corner, parasitics or nothing for estimated wiring)
+clock_tree_check = AFU_CLOCK_DB=$(1) AFU_LIBERTY="$(2)" AFU_CORNER=$(3) $(if $(4),AFU_SPEF=$(4)) \
+	AFU_SDC=constraints/afu_func.sdc AFU_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	AFU_SCRIPTS=$(CURDIR)/flow/scripts openroad -exit -no_init scripts/check_clock_tree.tcl
+
 check-clock-tree:
-	AFU_CLOCK_DB=$(LAYOUT_RESULTS)/4_cts.odb AFU_SDC=constraints/afu_func.sdc AFU_LIBERTY="$(AFU_SLOW_LIBERTY)" \
-	AFU_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl AFU_SCRIPTS=$(CURDIR)/flow/scripts \
-	openroad -exit -no_init scripts/check_clock_tree.tcl
+	$(call clock_tree_check,$(LAYOUT_RESULTS)/4_cts.odb,$(AFU_SLOW_LIBERTY),slow)
 
 # The same check on the final layout, with its extracted parasitics.
 check-clock-tree-final:
-	AFU_CLOCK_DB=$(FINAL_RESULTS)/6_final.odb AFU_SPEF=$(FINAL_RESULTS)/6_final.spef \
-	AFU_SDC=constraints/afu_func.sdc AFU_LIBERTY="$(AFU_SLOW_LIBERTY)" \
-	AFU_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl AFU_SCRIPTS=$(CURDIR)/flow/scripts \
-	openroad -exit -no_init scripts/check_clock_tree.tcl
+	$(call clock_tree_check,$(FINAL_RESULTS)/6_final.odb,$(AFU_SLOW_LIBERTY),slow,$(FINAL_RESULTS)/6_final.spef)
+
+# The same check on the parasitics that sign-off extracts (max RC and 1.12 times the capacitance at
+# the slow corner), which the views read too. The slow corner is judged, the fast one printed.
+AFU_FAST_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+SIGNOFF_PARASITICS = build/signoff/afu.views/parasitics
+.PHONY: check-clock-tree-signoff
+
+check-clock-tree-signoff: $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+	$(call clock_tree_check,$(FINAL_RESULTS)/6_final.odb,$(AFU_SLOW_LIBERTY),slow,$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef)
+	$(call clock_tree_check,$(FINAL_RESULTS)/6_final.odb,$(AFU_FAST_LIBERTY),fast,$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef)
 
 global-route: cts
 	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/5_1_grt.odb
@@ -230,7 +241,8 @@ layout-image:
 # are written, the sign-off run of afu (6 jobs) goes on beside the row's flow (8 threads); the
 # row's sign-off waits for it, since its level check reads that run.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_STEPS = final check-clock-tree-final check-layout check-scan-shift check-four-state views check-views
+SIGNOFF_STEPS = final check-clock-tree-final check-layout check-scan-shift check-four-state views check-views \
+                check-clock-tree-signoff
 SIGNOFF_ROW_STEPS = signoff-row check-flat-row
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-afu signoff-row

@@ -97,6 +97,29 @@ mux, later than the flops that feed its part of the chain, and the
 closure's layout missed hold there by up to 9 ps. ``shift_hold.tcl`` reads
 ``constraints/afu_shift.sdc`` and sign-off's parasitics of the closure's
 layout, repairs hold with a 0.05 ns margin, and routes the touched nets
-again. On these layouts the router reads the SRAM pins' wiring back without
-DRT-1010, so their nets keep their wires here. The stage's results carry the
-functional constraints again.
+again. The shift constraints leave ``scan_en`` free with the tester's
+10 ns budget, so the repair covers the capture cycle too, where paths
+between the two clock domains become paths of ``clk`` alone. On these
+layouts the router reads the SRAM pins' wiring back without DRT-1010, so
+their nets keep their wires here. The stage's results carry the functional
+constraints again.
+
+Thread counts
+-------------
+
+The placer, the tree builder and the router give a different layout at a
+different thread count, so every count is fixed in the Makefile, and a
+``NUM_CORES`` on the command line is ignored.
+
+=================================================  =======================
+step                                               threads or jobs
+=================================================  =======================
+every flow stage of ``afu``, synthesis to GDS      8 (``AFU_THREADS``)
+every flow stage of ``afu_row``                    4 (``ROW_THREADS``)
+sign-off's extraction for the closure rounds and   2 jobs
+the shift-hold stage
+sign-off's extraction for the views                4 jobs
+``signoff run`` of either level                    8 jobs (6 for ``afu`` in
+                                                   ``make signoff``, beside
+                                                   the row's flow)
+=================================================  =======================

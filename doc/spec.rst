@@ -538,6 +538,17 @@ Each lane holds four 16 x 16 multipliers split into registered 16 x 8
 partial products, so that the multiply meets 8.333 ns at the slow corner.
 That pipeline costs about three times the plan's 1,300 cells a multiplier.
 
+One lane would come nearer the requirements' 32,000 cells, at about 34,100
+by the breakdown above, but ``LANES`` stays at 2 for two reasons:
+
+- With one lane the correlation takes five cycles a bin, 640 cycles and
+  about 20 of latency for a profile, so alignment no longer keeps pace with
+  profiles 560 cycles apart.
+- The outline would shrink little, because the SRAMs set half of it. Half
+  the lanes' 217,108 um2 and the scan growth of their 448 flops take
+  115,058 um2 of cells, or 205,000 um2 of core at 56%, which is 8% of the
+  frozen core (4% on each side).
+
 Outline
 ~~~~~~~
 
@@ -586,8 +597,14 @@ utilization at the floorplan       57.5%
 utilization of the routed block    63.0%
 =================================  =========
 
-The floorplan utilization is above the 56% target because the synthesis
-buffers that the outline leaves out are only partly removed.
+The floorplan utilization is above the 56% target because of tie cells.
+Synthesis drives every constant input from 40 tie cells, and the flow's
+floorplan step gives each tied pin a tie cell of its own. Of those, 4,300
+hold high the reset pin of a flop that has no reset, since every flop of
+the kit has one, and most of the rest tie SRAM inputs. The outline counts the 40, and the floorplan holds 5,562 tie cells
+of 40,367 um2, which is 1.6% of the core (run r08, ``scripts/cell_breakdown.tcl``
+on the floorplan's database). The synthesis buffers that the outline leaves
+out are removed there, all but one of 2,958.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
 east to west that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps
