@@ -139,3 +139,13 @@ $(VIEWS_WORK)/row_%.tsv: $(VIEWS_ROW_NETLIST) $(VIEWS_ROW_SPEF) constraints/afu_
 	ROW_SDC=constraints/afu_row_$(call row_part,3).sdc ROW_REPORT=$@ \
 	AFU_ROW_VIEWS=$(VIEWS) AFU_ROW_CORNER=$(call row_part,2) \
 	sta -no_splash -exit flow/views/flat_row.tcl
+
+# PIN TABLE
+# The table is written from the abstract as it stands, so that this target never starts the flow;
+# make views writes the abstract.
+PIN_TABLE_LEF ?= $(VIEWS)/afu.lef
+
+.PHONY: pin-table
+
+pin-table:
+	python3 scripts/pin_table.py $(PIN_TABLE_LEF) doc/afu_pins.rst
