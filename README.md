@@ -120,6 +120,7 @@ command. Only its SIGNOFF PASS signs the design off.
 | `make check-clock-tree`, `make check-clock-tree-final` | insertion delay, skew and SRAM lead after the tree and on the final layout |
 | `make check-scan-shift`, `make check-four-state` | the scan shift and four-state simulations |
 | `make row-final`, `make check-flat-row`, `make row-image` | the row's layout, its flat timing against the views, and its picture |
+| `make pin-table` | the pin table of the abstract (`doc/afu_pins.rst`) from `build/afu_views/afu.lef` |
 | `make signoff` | both levels to GDS and every check, own scripts included; the sign-off run of `afu` goes on beside the row's flow |
 | `python3 tests/make_cases.py` | regenerates the bench's vectors from the model |
 
@@ -137,8 +138,8 @@ folder. CI (`.ci/run`) runs `make ci` on a clean checkout.
 | `constraints/` | SDC by level and mode, and the flow's and the views' SDC |
 | `flow/` | the ORFS configurations and our own Tcl hooks, views and row scripts |
 | `mk/` | make targets of the checks, views, coverage and row |
-| `scripts/` | checks that the project adds to sign-off |
+| `scripts/` | checks that the project adds to sign-off, and the pin table generator |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/`, `design.json` | design descriptions of `afu` and of the row |
-| `doc/` | specification, interface, review table, verification, checks, views, row |
+| `doc/` | specification, interface, review table, verification, checks, views, row, integration notes and the generated pin table |
 | `runs/` | the runs table and a record of each run that decided something |
