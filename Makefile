@@ -254,6 +254,20 @@ signoff-afu:
 signoff-row:
 	signoff run signoff/afu_row.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/afu_row
 
+# The release bars, on the build that make signoff left: nothing may be open, extra benches do not
+# count, and the faults marked for a release are judged. The row's run reads the macro's.
+.PHONY: release release-afu release-row
+
+release-afu:
+	signoff run signoff/afu.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/afu.release
+
+release-row:
+	signoff run signoff/afu_row.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/afu_row.release
+
+release:
+	$(MAKE) --no-print-directory release-afu
+	$(MAKE) --no-print-directory release-row
+
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
