@@ -113,8 +113,8 @@ Power grid
 
 - Metal1 rails in every row.
 - TopMetal1 straps north to south, 2.2 um wide, in pairs at a pitch of
-  75.6 um. Over the macros they are cut, so they remain in the south strip
-  and, over the full height, in the two end strips.
+  75.285 um (Outline above). Over the macros they are cut, so they remain
+  in the south strip and, over the full height, in the two end strips.
 - TopMetal2 straps east to west over the whole row, 10 um wide, in pairs at
   a pitch of 100 um, the first pair centred on the south strip. They are the
   row's supply pins.

@@ -606,7 +606,7 @@ of 40,367 um2, which is 1.6% of the core (run r08, ``scripts/cell_breakdown.tcl`
 on the floorplan's database). The synthesis buffers that the outline leaves
 out are removed there, all but one of 2,958.
 
-Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
+Signals use Metal2 to Metal5. The grid uses Metal1 rails, Metal5 straps
 east to west that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps
 north to south, which are the block's supply pins. TopMetal2 belongs to the
 chip. Over the SRAMs Metal1 to Metal4 are blocked.
