@@ -18,33 +18,6 @@ remove_fillers
 set places [eco_snapshot]
 global_route -start_incremental
 
-# ROOT STAGES ON SIGN-OFF PARASITICS
-# The ECO brings each clock into the window on the flow's extraction, which reads reg_clk about
-# 40 ps earlier than sign-off does (2.652 against 2.694 ns at the latest flop, run r08). A clock
-# whose latest flop is within the margin of the ceiling here loses one more root stage of about
-# 0.1 ns, if its earliest flop stays clear of the floor.
-set floor [expr {$::env(AFU_INSERTION_FLOOR) + $::env(AFU_INSERTION_MARGIN)}]
-set ceiling [expr {$::env(AFU_INSERTION_CEILING) - $::env(AFU_INSERTION_MARGIN)}]
-foreach clock {clk reg_clk} {
-  lassign [afu_latency_range [afu_flop_latencies $clock slow]] earliest latest
-  if {$latest <= $ceiling || $earliest - 0.1 < $floor} continue
-  foreach stage [$block getInsts] {
-    if {![string match ${clock}_root_delay_* [$stage getName]] || ![string match sg13g2_buf_* [[$stage getMaster] getName]]} continue
-    set input [[$stage findITerm A] getNet]
-    set output [[$stage findITerm X] getNet]
-    foreach pin [$output getITerms] {
-      if {[$pin getInst] eq $stage} continue
-      $pin disconnect
-      $pin connect $input
-    }
-    if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
-    utl::info FLW 937 "Bypassed root stage [$stage getName] of $clock, latest flop at [format %.3f $latest] ns."
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
-    break
-  }
-}
-
 # FLOPS ON INNER TREE NETS
 # The tree builder can hang a flop on an inner net, one that also drives two or more buffers of the
 # next level. Its clock pin then sees that net's slow edge (163.6 ps at the typical corner against
