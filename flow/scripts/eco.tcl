@@ -12,7 +12,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # DECISION
 # A routed block that is in the window and has no miss is written unchanged.
 set floor [expr {$::env(AFU_INSERTION_FLOOR) + $::env(AFU_INSERTION_MARGIN)}]
-set ceiling [expr {$::env(AFU_INSERTION_CEILING) - $::env(AFU_INSERTION_MARGIN)}]
+set ceiling [expr {$::env(AFU_INSERTION_CEILING) - $::env(AFU_INSERTION_CEILING_MARGIN)}]
 # The fanout count crashes the timer here (signal 11 in CheckFanouts), so fanout is left to the
 # clock split below and to repair_design.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
