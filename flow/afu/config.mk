@@ -112,8 +112,7 @@ export AFU_INSERTION_CEILING = 2.7
 export AFU_INSERTION_MARGIN = 0.05
 # Sign-off's extraction (max RC, 1.12 times the capacitance) reads the latest flops 40 to 70 ps
 # later than the flow's does on the same layout (reg_clk 2.694 against 2.652 ns, clk 2.653 against
-# 2.586 ns, run r08), and a bypassed root stage took only 46 ps off reg_clk there, against the 0.1 ns
-# that the ECO counts. The ECO therefore keeps the latest flop 0.15 ns under the ceiling.
+# 2.586 ns, run r08), so the ECO keeps the latest flop 0.15 ns under the ceiling on the flow's.
 export AFU_INSERTION_CEILING_MARGIN = 0.15
 # Extracted, the worst setup paths read 0.37 ns worse than on the global routes (run r04).
 export AFU_ECO_SETUP_MARGIN = 0.4

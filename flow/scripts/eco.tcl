@@ -33,7 +33,7 @@ remove_fillers
 
 # ROOT STAGES
 # The tree was built on estimated wiring. Where a clock's extracted latency leaves the window with
-# its margin, buffer stages of about 0.1 ns at the slow corner are bypassed at its root, or added
+# its margin, buffer stages are bypassed at its root, or stages of about 0.1 ns at the slow corner added
 # between its port and every load of the port, which moves the SRAM branches along and keeps
 # their lead.
 set stage_delay 0.1
@@ -45,8 +45,17 @@ foreach clock {clk reg_clk} {
       lappend bypassable $inst
     }
   }
-  while {$latest > $ceiling && $earliest - $stage_delay >= $floor && [llength $bypassable]} {
+  # Each stage counts with its own delay, measured here: bypassing clk_root_delay_0 on the count of
+  # 0.1 ns took 0.25 to 0.31 ns off clk in run r08 and put its earliest flop under the floor.
+  while {$latest > $ceiling && [llength $bypassable]} {
     set bypassable [lassign $bypassable stage]
+    set stage_in [afu_pin_latency [sta::find_pin [$stage getName]/A] $clock slow]
+    set stage_out [afu_pin_latency [sta::find_pin [$stage getName]/X] $clock slow]
+    set stage_delay [expr {([lindex $stage_out 0] + [lindex $stage_out 1] - [lindex $stage_in 0] - [lindex $stage_in 1]) / 2.0}]
+    if {$earliest - $stage_delay < $floor} {
+      utl::info FLW 918 "Root stage [$stage getName] of $clock stays: [format %.3f $stage_delay] ns would take the earliest flop under the floor."
+      continue
+    }
     set input [[$stage findITerm A] getNet]
     set output [[$stage findITerm X] getNet]
     foreach pin [$output getITerms] {
@@ -54,7 +63,7 @@ foreach clock {clk reg_clk} {
       $pin disconnect
       $pin connect $input
     }
-    utl::info FLW 911 "Bypassed root stage [$stage getName] of $clock."
+    utl::info FLW 911 "Bypassed root stage [$stage getName] of $clock ([format %.3f $stage_delay] ns)."
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $output
     set earliest [expr {$earliest - $stage_delay}]
@@ -62,6 +71,7 @@ foreach clock {clk reg_clk} {
   }
 
   set added 0
+  set stage_delay 0.1
   while {$earliest < $floor && $latest + $stage_delay <= $ceiling} {
     set port_net [[$block findBTerm $clock] getNet]
     set loads [$port_net getITerms]
