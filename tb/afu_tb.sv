@@ -1230,6 +1230,7 @@ module afu_tb;
     check_status("long_dwell done", 1, 0, 0, 0, 0, 1);
     check_case_registers(long_case, "long_dwell");
     run_arm_in_gate();
+    run_drop_waiting(1);
   endtask
 
   // ARM IN THE GATE OF A PULSE
@@ -1259,6 +1260,50 @@ module afu_tb;
     check_status("ARM in the gate of pulse 1", 1, 1, 0, 0, 0, 1);
     expect_reg(ADDR_PRESENT, 32'h1, "ARM in the gate of pulse 1, PRESENT");
     expect_reg(ADDR_SHIFT0, 32'h0, "ARM in the gate of pulse 1, SHIFT0");
+  endtask
+
+  // ARM WHILE A PULSE WAITS FOR THE CORRELATOR
+  // A pulse of 128 gate bins is captured in 128 cycles but correlated in about 404,
+  // three cycles a bin. The next pulse comes right behind it, finds its own half free
+  // and claims it, so its job waits for the correlator for about 270 cycles. ARM lands
+  // about 60 cycles into that pulse's 128 gate samples and drops the waiting job. The
+  // first dwell drops pulse 2 (half 0), the second pulse 3 (half 1).
+  task automatic run_drop_waiting(input int dwells_before);
+    case_t cut;
+    int mark_cut;
+    watchdog_ns += 0.1e6;
+    background_on = 1'b0;
+    ready_mode = 0;
+    gap_percent = 0;
+    wait_stream_idle();
+    load_case("drop_waiting", "", cut);
+    write_gate_and_fraction(cut);
+    for (int dropped = 2; dropped <= 3; dropped++) begin
+      logic [31:0] kept = cut.shifts[0] & ((32'h1 << (8 * dropped)) - 1);
+      string what = $sformatf("ARM while pulse %0d waits for the correlator", dropped);
+
+      // The block is armed inside a dwell, and a stray wi_eod ends it.
+      push_idle(20);
+      push_beat(1'b1, 1'b0, 1'b1, noise_sample(), 0);
+      push_idle(50);
+      require_boundary(cut.name);
+
+      // 900 cycles at two lanes let a job finish, 128 puts the next pulse right behind it.
+      mark_cut = new_mark();
+      for (int p = 0; p <= dropped; p++) begin
+        spacing = (p == dropped - 1) ? 128 : 1800 / lanes;
+        push_case_profiles(p, p, 1'b0, (p == dropped) ? mark_cut : 0, 0);
+      end
+      spacing = 1120 / lanes;
+      wait_mark(mark_cut);
+      wait_cycles(50);
+      write_reg(ADDR_CTRL, CTRL_ARM);
+      wait_stream_idle();
+      wait_cycles(1500);
+      check_status(what, 1, 1, 0, 0, 0, dwells_before);
+      expect_reg(ADDR_PRESENT, (32'h1 << dropped) - 1, {what, ", PRESENT"});
+      expect_reg(ADDR_SHIFT0, kept, {what, ", SHIFT0"});
+    end
   endtask
 
   // REGISTER MAP

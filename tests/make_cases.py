@@ -285,6 +285,22 @@ def overrun():
     write_case("overrun", gate, fraction, profiles, result)
 
 
+def drop_waiting():
+    rng = random.Random("%d drop_waiting" % SEED)
+    # Profiles of exactly 128 samples at gate 0, which the bench sends back to back so
+    # that a pulse claims its half while the pulse before it is still correlated. The
+    # dwell is cut by ARM, so only the shifts of the pulses before the cut are used.
+    gate, fraction = 0, 16
+    lengths = [128] * 4
+    shifts = [0, 2, -3, 4]
+    scatterers = [(21, 8000, 0, 0.7), (46, 4000, 1, 2.1), (83, 9000, -2, 3.3),
+                  (109, 5000, 3, 4.6)]
+    profiles = scene(rng, gate, lengths, scatterers, shifts, random_phases(rng, 4), 150)
+    result = model.process_dwell(profiles, gate, fraction)
+    require(result["shifts"][:4] == shifts, "drop_waiting shifts differ from the plan")
+    write_case("drop_waiting", gate, fraction, profiles, result, eod=False, image=False)
+
+
 def ties():
     rng = random.Random("%d ties" % SEED)
     gate, fraction = 0, 0
@@ -372,6 +388,7 @@ def main():
     small_dwell("control_c", 250, 100, 6)
     small_dwell("midstream", 64, 32, 4)
     overrun()
+    drop_waiting()
     ties()
     far_gate()
     odd_tail()
