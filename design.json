@@ -48,19 +48,33 @@
     }
   ],
   "bench": {
-    "top": "afu_row_tb",
+    "top": "afu_tb",
     "files": [
-      "tb/afu_row_tb.sv"
+      "tb/afu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "defines": [
+      "AFU_ROW_BENCH"
+    ],
     "plusargs": [
-      "+test=stream",
-      "+test=registers",
-      "+test=workload"
+      "+test=workload +instance=0",
+      "+test=full_scale +instance=1",
+      "+test=profiles +instance=2",
+      "+test=long_dwell +instance=3",
+      "+test=control +instance=0",
+      "+test=stream +instance=1",
+      "+test=reset_port +instance=2",
+      "+test=reset_core +instance=3",
+      "+test=reset_both +instance=0",
+      "+test=row_stream",
+      "+test=row_registers",
+      "+test=row_workload"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,8 +6,9 @@ magnitude, shift and status field with the reference model bit for bit. The
 model (``model/afu_model.py``) computes each case once, through
 ``tests/make_cases.py``, and writes it to ``tests/cases``. The testbench reads
 the case, plays its profiles into the west pins among noise and other traffic,
-and checks the ports in every cycle. The row has a testbench of its own, and
-the macro's testbench also runs through the row on each instance in turn.
+and checks the ports in every cycle. The row is verified by the same
+testbench built around ``afu_row``, with runs of its own for all four
+instances at once.
 
 Testbenches
 -----------
@@ -30,8 +31,9 @@ run              cases                       what it adds
                  overrun, far_gate,          35 profiles without ``wi_eod``, overruns, a
                  odd_tail, single_sample     gate start above 3072, two pulses that end on
                                              one sample, a dwell of one sample
-``long_dwell``   long_dwell, control_b       EXTRA with stalls in the read-out, then ARM
-                                             among the gate samples of pulse 1
+``long_dwell``   long_dwell, control_b,      EXTRA with stalls in the read-out, ARM among
+                 drop_waiting                the gate samples of pulse 1, ARM while pulse 2
+                                             and then pulse 3 waits for the correlator
 ``control``      control_a to control_d      register map, ARM and CLEAR_DONE in every
                                              phase of a dwell, access in test mode
 ``stream``       midstream, control_a        ARM inside a dwell, a stalled read-out, a
@@ -44,31 +46,66 @@ run              cases                       what it adds
                                              from random states of a dwell
 ===============  ==========================  ===============================================
 
-``tb/afu_row_tb.sv`` drives all four instances of ``afu_row`` at once:
+ARM while a pulse waits for the correlator needs a pulse that claims its
+envelope half while the pulse before it is still correlated. A pulse of 128
+gate bins arrives in 128 cycles but is correlated in about 404 (three cycles a
+bin), so the run sends drop_waiting's profiles of 128 samples at gate 0 with
+pulse 1 and 2 back to back. Pulse 2 finds half 0 free, because pulse 0 had 900
+cycles to finish, and its job waits about 270 cycles. It is live for its 128
+gate samples, and ARM is written 50 cycles after its first one, so it lands
+about 60 cycles in. The dropped pulse is absent, pulse 1 keeps its shift and
+the block is armed again. A second dwell does the same for pulse 3 behind
+pulse 2 (half 1).
 
-===============  ===============================================================
-run              what it checks
-===============  ===============================================================
-``stream``       the row's east stream is its west stream eight cycles later,
-                 through core resets of 100 ns and 300 ns, a register-port reset
-                 and both, while instances 1 and 3 capture and process
-``registers``    ID and reset values on every port, GATE and FRACTION written one
-                 port at a time and on all ports at once, ARM during capture in
-                 every instance, a request held through a register-port reset on
-                 every port (RP_STATUS.ABORTED), access in test mode
-``workload``     the workload dwell in every instance with different image sinks,
-                 then shift_limits, ties, far_gate, overrun (profiles back to back)
-                 and midstream (five idle cycles after each gate sample) in every
-                 instance
-===============  ===============================================================
+Built with ``AFU_ROW_BENCH``, the testbench instantiates ``afu_row`` and the
+stream latency is eight cycles. This build is the row's bench in
+``design.json``. A macro run drives the south ports of the instance given by
+``+instance=N``, while the other three keep ``res_ready`` high, put noise on
+their register lines and must offer no magnitude. The nine macro runs rotate
+over the four instances. The mutant check flattens the row, so a mutant lands
+in one instance and is met by the macro runs on that instance and by the
+row's own runs. These (``+test=row_NAME``, in ``tb/afu_row_runs.svh``) drive
+every instance from a host and an image sink of its own:
 
-A mutant of the row lands in one instance, so every dwell of the row's
-workload run is captured by all four instances from the same stream.
+===================  ===============================================================
+run                  what it checks
+===================  ===============================================================
+``row_stream``       the row's east stream is its west stream eight cycles later,
+                     through core resets of 100 ns and 300 ns, a register-port reset
+                     and both, while instances 1 and 3 capture and process
+``row_registers``    ID and reset values on every port, GATE and FRACTION written one
+                     port at a time and on all ports at once, ARM during capture in
+                     every instance, a request held through a register-port reset on
+                     every port (RP_STATUS.ABORTED), access in test mode
+``row_workload``     the workload dwell in every instance with different image sinks,
+                     then shift_limits, ties, far_gate, overrun (profiles back to back)
+                     and midstream (five idle cycles after each gate sample) in every
+                     instance
+===================  ===============================================================
 
-The macro's testbench built with ``AFU_ROW_BENCH`` instantiates the row and
-drives the south ports of the instance given by ``+instance=N``. Its nine runs
-on each instance are the row's extra bench, which counts for coverage and
-mutants but not at a release.
+The row's bench has these twelve runs, the most that sign-off allows:
+
+============================  ========
+run                           instance
+============================  ========
+``workload``, ``control``,    0
+``reset_both``
+``full_scale``, ``stream``    1
+``profiles``, ``reset_port``  2
+``long_dwell``,               3
+``reset_core``
+``row_stream``,               all
+``row_registers``,
+``row_workload``
+============================  ========
+
+``row_workload`` gives the row's activity for power (``[power]`` in
+``signoff/afu_row.toml``) and its FIGURE lines, from instance 0, which takes
+every magnitude when it is offered. The bench check of
+``signoff run signoff/afu_row.toml --only lock,design,bench,coverage,mutants -j 4``
+gives 11.5 s of simulation for the twelve runs (``rtl_simulation_s``), of which
+``row_workload`` takes 2.8 s. The same check of ``signoff/afu.toml`` gives
+2.6 s for the macro's nine runs.
 
 Cases
 -----
@@ -102,6 +139,8 @@ overrun         0      8         profiles of 130 samples back to back
 control_a to d  20 to  3 to 6    small dwells for the control and reset runs
                 390
 midstream       64     4         small dwell started inside other traffic
+drop_waiting    0      4         profiles of 128 samples, sent back to back so that
+                                 a pulse waits for the correlator (no image)
 ==============  =====  ========  ===================================================
 
 Coverage
@@ -110,20 +149,21 @@ Coverage
 We measure line and branch coverage with the coverage check of the sign-off
 command, over all runs of a level's benches. Each arm of an ``if`` and of a
 ``?:`` and each case item is a branch, and a module's instances count once.
-The bar is 90% of lines and 90% of branches at each level. At a release only
-a level's own testbench counts, so the row's figure without the extra bench
-is given as well.
+The bar is 90% of lines and 90% of branches at each level. Neither
+configuration has an extra bench, so a release judges the same runs.
 
-=========================  ======================  ==================  ===================
-level                      command                 lines               branches
-=========================  ======================  ==================  ===================
-``afu``                    ``make coverage-afu``   99.46% (1103/1109)  98.64% (652/661)
-``afu_row``                ``make coverage-row``   99.46% (1103/1109)  98.94% (654/661)
-``afu_row``, own bench     ``make coverage-row``   97.7%               96.4%
-=========================  ======================  ==================  ===================
+============  =====================================  ==================  ==================
+level         command                                lines               branches
+============  =====================================  ==================  ==================
+``afu``       ``signoff run signoff/afu.toml``       99.82% (1107/1109)  98.94% (654/661)
+              ``--only lock,design,bench,``
+              ``coverage,mutants -j 4``
+``afu_row``   the same for ``signoff/afu_row.toml``  99.82% (1107/1109)  99.24% (656/661)
+============  =====================================  ==================  ==================
 
-The targets run ``signoff run signoff/afu.toml --only coverage`` and the same
-for ``signoff/afu_row.toml``, with the reports in ``build/signoff/afu.coverage``
+``make coverage-afu`` and ``make coverage-row`` run
+``signoff run signoff/afu.toml --only coverage`` and the same for
+``signoff/afu_row.toml``, with the reports in ``build/signoff/afu.coverage``
 and ``build/signoff/afu_row.coverage``. They take about one and two minutes at
 two threads. ``CI_COVERAGE`` names both targets.
 
@@ -161,8 +201,6 @@ state case                                 an exclusion of this text would also 
                                            a reached case item
 ``afu_cordic``, the idle arm under its     the gated clock runs only with ``start`` or
 gated clock                                ``busy_q`` outside scan shift
-``afu_align``, ``drop_waiting0`` and       needs ARM within the few cycles in which a
-``drop_waiting1``                          claimed pulse waits for the busy correlator
 ``afu_align``, saturated age (``afu``      needs 65,532 cycles without a job end on one
 only)                                      half, which the row's runs reach, and no port
                                            shows the age then
@@ -174,17 +212,25 @@ Mutants
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic, and the benches must catch 85% and 70% of them.
 
-======================  =======================================================  ========  ========
-level                   command                                                  all       control
-======================  =======================================================  ========  ========
-``afu``                 ``signoff run signoff/afu.toml --only bench,mutants``    29 of 30  20 of 20
-``afu_row``, own bench  the same on a copy of ``signoff/afu_row.toml`` without   28 of 30  19 of 20
-                        its ``[[extra_bench]]`` table
-======================  =======================================================  ========  ========
+======================  =====================================================  ========  ========
+level                   command                                                all       control
+======================  =====================================================  ========  ========
+``afu``                 ``signoff run signoff/afu.toml --only lock,design,``   29 of 30  20 of 20
+                        ``bench,coverage,mutants -j 4``
+``afu_row``             the same for ``signoff/afu_row.toml``                  28 of 30  19 of 20
+======================  =====================================================  ========  ========
 
-Before the new dwells of the row's workload and registers runs, its own bench
-caught 19 of 30 and 16 of 20. The mutants that still survive change nothing
-that a port shows, and each stands in ``signoff/pending`` with its reason:
+The row's former bench of three runs alone caught the same 28 and 19 of the
+default draw, but 25 of 30 and 16 of 20 under ``--seed 2``, below the bar, so
+the macro's runs were brought into the row's bench. With them the same
+command with ``--seed 2`` catches 26 of 30 and 17 of 20. Its survivors were
+not answered with new tests, and two of them look like weaknesses of the
+bench rather than changes that no port shows: the inverted ``phase != 3'd0``
+of the correlator's issue in one instance, and bit 25 of ``u_ref``'s data
+stuck at 0 in one instance.
+
+The mutants of the default draw that still survive change nothing that a
+port shows, and each stands in ``signoff/pending`` with its reason:
 
 - ``afu``: a fix-up read of a word outside the pulse. Such words come last in
   a sweep and are written as zeros without their read data.
@@ -201,6 +247,5 @@ What is not verified
 
 - ``LANES`` = 1. No bench may override a parameter, so the one-lane paths of
   ``afu_focus``, ``afu_correlator`` and ``afu_lane`` are not simulated.
-- A dropped pulse whose job still waits for the correlator.
 - Gate-level simulation and the scan shift simulation are not part of these
   runs.

@@ -90,26 +90,26 @@ module afu_tb;
   wire [7:0] scan_out;
 
 `ifdef AFU_ROW_BENCH
-  // The bench drives the south ports of one instance of the row (+instance=N) and the
-  // row's stream ports. The other instances are never requested and only pass the
-  // stream on.
+  // The macro's runs drive the south ports of one instance of the row (+instance=N)
+  // and the row's stream ports. The other instances are never requested and only pass
+  // the stream on. The row's own runs (+test=row_NAME) drive the south ports of every
+  // instance from the hosts and image sinks in afu_row_runs.svh, and tested is -1.
   localparam int STREAM_LATENCY = 8;  // two cycles in each of four instances
+  localparam int INSTANCES = 4;
 
   int tested = 0;
-  wire [15:0] row_res_data [4];
-  wire [3:0] row_res_valid;
-  wire [3:0] row_rp_ack;
-  wire [31:0] row_rp_rdata [4];
-  wire [3:0] row_rp_done;
-  wire [7:0] row_scan_out [4];
-
-  initial begin
-    void'($value$plusargs("instance=%d", tested));
-    if (tested < 0 || tested > 3) begin
-      $display("BENCH FAIL no instance %0d in the row", tested);
-      $finish;
-    end
-  end
+  wire [15:0] row_res_data [INSTANCES];
+  wire [INSTANCES-1:0] row_res_valid;
+  wire [INSTANCES-1:0] row_rp_ack;
+  wire [31:0] row_rp_rdata [INSTANCES];
+  wire [INSTANCES-1:0] row_rp_done;
+  wire [7:0] row_scan_out [INSTANCES];
+  logic [INSTANCES-1:0] unit_ready = '1;
+  logic [INSTANCES-1:0] unit_req = '0;
+  logic [INSTANCES-1:0] unit_write = '0;
+  logic [7:0] unit_addr [INSTANCES] = '{default: '0};
+  logic [31:0] unit_wdata [INSTANCES] = '{default: '0};
+  logic [7:0] unit_scan_in [INSTANCES] = '{default: '0};
 
   afu_row dut (
     .clk          (clk),
@@ -128,62 +128,64 @@ module afu_tb;
     .eo_eod       (eo_eod),
     .i0_res_data  (row_res_data[0]),
     .i0_res_valid (row_res_valid[0]),
-    .i0_res_ready (tested == 0 ? res_ready : 1'b1),
-    .i0_rp_req    (tested == 0 ? rp_req : 1'b0),
-    .i0_rp_write  (rp_write),
-    .i0_rp_addr   (rp_addr),
-    .i0_rp_wdata  (rp_wdata),
+    .i0_res_ready (tested == 0 ? res_ready : unit_ready[0]),
+    .i0_rp_req    (tested == 0 ? rp_req : unit_req[0]),
+    .i0_rp_write  (tested == 0 ? rp_write : unit_write[0]),
+    .i0_rp_addr   (tested == 0 ? rp_addr : unit_addr[0]),
+    .i0_rp_wdata  (tested == 0 ? rp_wdata : unit_wdata[0]),
     .i0_rp_ack    (row_rp_ack[0]),
     .i0_rp_rdata  (row_rp_rdata[0]),
     .i0_rp_done   (row_rp_done[0]),
-    .i0_scan_in   (tested == 0 ? scan_in : 8'h00),
+    .i0_scan_in   (tested == 0 ? scan_in : unit_scan_in[0]),
     .i0_scan_out  (row_scan_out[0]),
     .i1_res_data  (row_res_data[1]),
     .i1_res_valid (row_res_valid[1]),
-    .i1_res_ready (tested == 1 ? res_ready : 1'b1),
-    .i1_rp_req    (tested == 1 ? rp_req : 1'b0),
-    .i1_rp_write  (rp_write),
-    .i1_rp_addr   (rp_addr),
-    .i1_rp_wdata  (rp_wdata),
+    .i1_res_ready (tested == 1 ? res_ready : unit_ready[1]),
+    .i1_rp_req    (tested == 1 ? rp_req : unit_req[1]),
+    .i1_rp_write  (tested == 1 ? rp_write : unit_write[1]),
+    .i1_rp_addr   (tested == 1 ? rp_addr : unit_addr[1]),
+    .i1_rp_wdata  (tested == 1 ? rp_wdata : unit_wdata[1]),
     .i1_rp_ack    (row_rp_ack[1]),
     .i1_rp_rdata  (row_rp_rdata[1]),
     .i1_rp_done   (row_rp_done[1]),
-    .i1_scan_in   (tested == 1 ? scan_in : 8'h00),
+    .i1_scan_in   (tested == 1 ? scan_in : unit_scan_in[1]),
     .i1_scan_out  (row_scan_out[1]),
     .i2_res_data  (row_res_data[2]),
     .i2_res_valid (row_res_valid[2]),
-    .i2_res_ready (tested == 2 ? res_ready : 1'b1),
-    .i2_rp_req    (tested == 2 ? rp_req : 1'b0),
-    .i2_rp_write  (rp_write),
-    .i2_rp_addr   (rp_addr),
-    .i2_rp_wdata  (rp_wdata),
+    .i2_res_ready (tested == 2 ? res_ready : unit_ready[2]),
+    .i2_rp_req    (tested == 2 ? rp_req : unit_req[2]),
+    .i2_rp_write  (tested == 2 ? rp_write : unit_write[2]),
+    .i2_rp_addr   (tested == 2 ? rp_addr : unit_addr[2]),
+    .i2_rp_wdata  (tested == 2 ? rp_wdata : unit_wdata[2]),
     .i2_rp_ack    (row_rp_ack[2]),
     .i2_rp_rdata  (row_rp_rdata[2]),
     .i2_rp_done   (row_rp_done[2]),
-    .i2_scan_in   (tested == 2 ? scan_in : 8'h00),
+    .i2_scan_in   (tested == 2 ? scan_in : unit_scan_in[2]),
     .i2_scan_out  (row_scan_out[2]),
     .i3_res_data  (row_res_data[3]),
     .i3_res_valid (row_res_valid[3]),
-    .i3_res_ready (tested == 3 ? res_ready : 1'b1),
-    .i3_rp_req    (tested == 3 ? rp_req : 1'b0),
-    .i3_rp_write  (rp_write),
-    .i3_rp_addr   (rp_addr),
-    .i3_rp_wdata  (rp_wdata),
+    .i3_res_ready (tested == 3 ? res_ready : unit_ready[3]),
+    .i3_rp_req    (tested == 3 ? rp_req : unit_req[3]),
+    .i3_rp_write  (tested == 3 ? rp_write : unit_write[3]),
+    .i3_rp_addr   (tested == 3 ? rp_addr : unit_addr[3]),
+    .i3_rp_wdata  (tested == 3 ? rp_wdata : unit_wdata[3]),
     .i3_rp_ack    (row_rp_ack[3]),
     .i3_rp_rdata  (row_rp_rdata[3]),
     .i3_rp_done   (row_rp_done[3]),
-    .i3_scan_in   (tested == 3 ? scan_in : 8'h00),
+    .i3_scan_in   (tested == 3 ? scan_in : unit_scan_in[3]),
     .i3_scan_out  (row_scan_out[3]),
     .test_mode    (test_mode),
     .scan_en      (scan_en)
   );
 
-  assign res_data = row_res_data[tested];
-  assign res_valid = row_res_valid[tested];
-  assign rp_ack = row_rp_ack[tested];
-  assign rp_rdata = row_rp_rdata[tested];
-  assign rp_done = row_rp_done[tested];
-  assign scan_out = row_scan_out[tested];
+  wire tested_one = tested >= 0 && tested < INSTANCES;
+
+  assign res_data = tested_one ? row_res_data[tested] : 16'h0;
+  assign res_valid = tested_one ? row_res_valid[tested] : 1'b0;
+  assign rp_ack = tested_one ? row_rp_ack[tested] : 1'b0;
+  assign rp_rdata = tested_one ? row_rp_rdata[tested] : 32'h0;
+  assign rp_done = tested_one ? row_rp_done[tested] : 1'b0;
+  assign scan_out = tested_one ? row_scan_out[tested] : 8'h0;
 `else
   localparam int STREAM_LATENCY = 2;
 
@@ -300,6 +302,8 @@ module afu_tb;
 
   beat_t sent[STREAM_LATENCY] = '{default: '0};  // sent[0] is the last beat driven
   int driven = 0;
+  int beats_checked = 0;
+  int valid_checked = 0;
   int core_reset_age = 0;       // core cycles since rst_n was last seen low
   bit core_reset_low = 1'b1;
   bit core_reset_held = 1'b1;   // rst_n low at this and the previous check
@@ -569,6 +573,8 @@ module afu_tb;
       core_reset_age++;
     if (driven < STREAM_LATENCY)
       return;
+    beats_checked++;
+    valid_checked += due.valid;
     if ({eo_i, eo_q} !== {due.i, due.q})
       fail($sformatf("eo_i/eo_q are %h/%h, wi_i/wi_q %0d cycles earlier were %h/%h",
                      eo_i, eo_q, STREAM_LATENCY, due.i, due.q));
@@ -656,6 +662,9 @@ module afu_tb;
   always @(negedge clk) begin
     check_stream();
     serve_image();
+`ifdef AFU_ROW_BENCH
+    serve_units();
+`endif
     drive_stream();
   end
 
@@ -911,7 +920,7 @@ module afu_tb;
   endtask
 
   // START
-  task automatic start_up();
+  task automatic power_on_resets();
     // The resets fall once with test_mode high, which hands the pins straight to every domain,
     // before the first clock edge. The simulator clears an asynchronous-reset flop only on a
     // falling edge of its reset, and a synchronizer that powers up low gives its domain none,
@@ -932,6 +941,10 @@ module afu_tb;
     #(1.0);
     rst_n = 1'b1;
     wait_reg_cycles(3);
+  endtask
+
+  task automatic start_up();
+    power_on_resets();
     read_reg(ADDR_ID, id_value);
     lanes = int'(id_value[7:0]);
     if (id_value[31:8] !== 24'h4146_01 || (lanes != 1 && lanes != 2)) begin
@@ -1918,6 +1931,10 @@ module afu_tb;
     check_case_registers(final_case, "control_c after random resets");
   endtask
 
+`ifdef AFU_ROW_BENCH
+`include "afu_row_runs.svh"
+`endif
+
   // RUN
   initial begin
     string test = "workload";
@@ -1930,6 +1947,9 @@ module afu_tb;
     if (random_state == 0)
       random_state = 1;
     $display("bench: test %s, seed %0d", test, seed);
+`ifdef AFU_ROW_BENCH
+    choose_instance(test);
+`endif
     case (test)
       "workload": run_workload();
       "full_scale": run_full_scale();
@@ -1940,6 +1960,11 @@ module afu_tb;
       "reset_port": run_reset_port();
       "reset_core": run_reset_core();
       "reset_both": run_reset_both();
+`ifdef AFU_ROW_BENCH
+      "row_stream": run_row_stream();
+      "row_registers": run_row_registers();
+      "row_workload": run_row_workload();
+`endif
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
