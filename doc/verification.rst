@@ -103,7 +103,7 @@ run                           instance
 ``signoff/afu_row.toml``) and its FIGURE lines, from instance 0, which takes
 every magnitude when it is offered. The bench check of
 ``signoff run signoff/afu_row.toml --only lock,design,bench,coverage,mutants -j 4``
-gives 11.5 s of simulation for the twelve runs (``rtl_simulation_s``), of which
+gives 11.2 s of simulation for the twelve runs (``rtl_simulation_s``), of which
 ``row_workload`` takes 2.8 s. The same check of ``signoff/afu.toml`` gives
 2.6 s for the macro's nine runs.
 

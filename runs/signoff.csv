@@ -18,7 +18,7 @@ afu,synth_cells,47497
 afu,timed_endpoints,23913
 afu,wire_length_um,2.90142e+06
 afu_row,bench_align_cycles,305
-afu_row,bench_dwell_cycles,26322
+afu_row,bench_dwell_cycles,26328
 afu_row,bench_lanes,2
 afu_row,cell_area_um2,8589.37
 afu_row,core_area_um2,1.04365e+07

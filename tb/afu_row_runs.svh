@@ -198,14 +198,74 @@
                      address, value, want));
   endtask
 
-  // Accesses on several ports run as forked processes that count themselves out here.
-  // wait fork is avoided because Verilator fails to compile it when the output is split
-  // into several files.
-  int ports_running = 0;
 
-  task automatic wait_ports();
-    while (ports_running != 0)
-      @(negedge reg_clk);
+  // JOBS ON EVERY PORT
+  // A job runs on the four register ports at once and returns when all are done. The
+  // four calls are written out because a fork that copies a loop variable into an
+  // automatic keeps Verilator from inlining the bench into the top, and the bench's
+  // long file then takes minutes to compile.
+  typedef enum {
+    JOB_RESET_VALUES,  // ID into port_id, and the reset values
+    JOB_TRAFFIC,       // random GATE and FRACTION traffic
+    JOB_GATE_AND_ARM,  // a GATE of the port's own, then ARM
+    JOB_ARM,
+    JOB_SETTINGS,      // GATE and FRACTION of the loaded case, GATE read back
+    JOB_SETTINGS_ARM,  // GATE and FRACTION of the loaded case, then ARM
+    JOB_ARM_CHECKED,   // ARM, then STATUS shows ARMED without DONE
+    JOB_INSTANCE,      // the workload's registers, ALIGN_CYCLES into port_align
+    JOB_DWELL          // a further dwell's registers, then CLEAR_DONE
+  } port_job_t;
+
+  logic [31:0] port_id [INSTANCES];
+  logic [31:0] port_align [INSTANCES];
+  int dwell_number = 0;
+  string dwell_name = "";
+  logic [31:0] dwell_fixed = '0;
+
+  task automatic port_job(input int unit, input port_job_t job);
+    logic [31:0] status;
+    case (job)
+      JOB_RESET_VALUES: begin
+        unit_read_reg(unit, ADDR_ID, port_id[unit]);
+        unit_expect_reg(unit, ADDR_STATUS, 32'h0, "after reset, STATUS");
+        unit_expect_reg(unit, ADDR_GATE, 32'h0, "after reset, GATE");
+        unit_expect_reg(unit, ADDR_FRACTION, 32'h0, "after reset, FRACTION");
+      end
+      JOB_TRAFFIC: register_traffic(unit, 24);
+      JOB_GATE_AND_ARM: begin
+        gate_held[unit] = 32'h20 + 32'(unit);
+        unit_write_reg(unit, ADDR_GATE, gate_held[unit]);
+        unit_write_reg(unit, ADDR_CTRL, CTRL_ARM);
+      end
+      JOB_ARM: unit_write_reg(unit, ADDR_CTRL, CTRL_ARM);
+      JOB_SETTINGS: begin
+        unit_write_reg(unit, ADDR_GATE, loaded.gate);
+        unit_write_reg(unit, ADDR_FRACTION, loaded.fraction);
+        unit_expect_reg(unit, ADDR_GATE, loaded.gate, "workload, GATE");
+      end
+      JOB_SETTINGS_ARM: begin
+        unit_write_reg(unit, ADDR_GATE, loaded.gate);
+        unit_write_reg(unit, ADDR_FRACTION, loaded.fraction);
+        unit_write_reg(unit, ADDR_CTRL, CTRL_ARM);
+      end
+      JOB_ARM_CHECKED: begin
+        unit_write_reg(unit, ADDR_CTRL, CTRL_ARM);
+        unit_read_reg(unit, ADDR_STATUS, status);
+        if (status[ARMED] !== 1'b1 || status[DONE] !== 1'b0)
+          fail($sformatf("instance %0d: STATUS 0x%08h after ARM", unit, status));
+      end
+      JOB_INSTANCE: check_instance(unit, port_align[unit]);
+      default: check_dwell(unit, dwell_number, dwell_name, dwell_fixed);
+    endcase
+  endtask
+
+  task automatic on_every_port(input port_job_t job);
+    fork
+      port_job(0, job);
+      port_job(1, job);
+      port_job(2, job);
+      port_job(3, job);
+    join
   endtask
 
   task automatic row_start_up();
@@ -293,29 +353,15 @@
   endtask
 
   task automatic run_row_registers();
-    logic [31:0] id_values [INSTANCES];
     watchdog_ns = 3.0e5;
     row_start_up();
     background_on = 1'b1;
 
     // ID and reset values, all ports at once
+    on_every_port(JOB_RESET_VALUES);
     for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          unit_read_reg(port, ADDR_ID, id_values[port]);
-          unit_expect_reg(port, ADDR_STATUS, 32'h0, "after reset, STATUS");
-          unit_expect_reg(port, ADDR_GATE, 32'h0, "after reset, GATE");
-          unit_expect_reg(port, ADDR_FRACTION, 32'h0, "after reset, FRACTION");
-          ports_running--;
-        end
-      join_none
-    end
-    wait_ports();
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      if (id_values[unit] !== id_value)
-        fail($sformatf("instance %0d: ID reads 0x%08h", unit, id_values[unit]));
+      if (port_id[unit] !== id_value)
+        fail($sformatf("instance %0d: ID reads 0x%08h", unit, port_id[unit]));
       gate_held[unit] = '0;
       fraction_held[unit] = '0;
     end
@@ -333,17 +379,7 @@
     end
 
     // Every port at once, with staggered starts
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          register_traffic(port, 24);
-          ports_running--;
-        end
-      join_none
-    end
-    wait_ports();
+    on_every_port(JOB_TRAFFIC);
     compare_all("after concurrent traffic");
 
     for (int unit = 0; unit < INSTANCES; unit++) begin
@@ -363,33 +399,11 @@
     background_on = 1'b0;
     wait_stream_idle();
     require_boundary("dwell for ARM in capture");
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          gate_held[port] = 32'h20 + 32'(port);
-          unit_write_reg(port, ADDR_GATE, gate_held[port]);
-          unit_write_reg(port, ADDR_CTRL, CTRL_ARM);
-          ports_running--;
-        end
-      join_none
-    end
-    wait_ports();
+    on_every_port(JOB_GATE_AND_ARM);
     for (int p = 0; p < 3; p++)
       push_profile(p, 300, 1'b0, 1'b0, 0, 0);
     wait_cycles(spacing + 60);
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          unit_write_reg(port, ADDR_CTRL, CTRL_ARM);
-          ports_running--;
-        end
-      join_none
-    end
-    wait_ports();
+    on_every_port(JOB_ARM);
     wait_stream_idle();
     wait_cycles(1500);
     for (int unit = 0; unit < INSTANCES; unit++) begin
@@ -503,7 +517,6 @@
 
   task automatic run_row_workload();
     case_t work;
-    logic [31:0] align_cycles [INSTANCES];
     longint unsigned last_sample_cycle;
     int mark_last;
     int limit;
@@ -512,41 +525,15 @@
     row_start_up();
     load_case("workload", "", work);
 
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          unit_write_reg(port, ADDR_GATE, work.gate);
-          unit_write_reg(port, ADDR_FRACTION, work.fraction);
-          unit_expect_reg(port, ADDR_GATE, work.gate, "workload, GATE");
-          ports_running--;
-        end
-      join_none
-    end
     gap_percent = 2;
     background_on = 1'b1;
-    wait_ports();
+    on_every_port(JOB_SETTINGS);
     wait_cycles(2000);
     background_on = 1'b0;
     wait_stream_idle();
     require_boundary("workload");
 
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          logic [31:0] status;
-          unit_write_reg(port, ADDR_CTRL, CTRL_ARM);
-          unit_read_reg(port, ADDR_STATUS, status);
-          if (status[ARMED] !== 1'b1 || status[DONE] !== 1'b0)
-            fail($sformatf("instance %0d: STATUS 0x%08h after ARM", port, status));
-          ports_running--;
-        end
-      join_none
-    end
-    wait_ports();
+    on_every_port(JOB_ARM_CHECKED);
 
     // Instances 0 and 2 always take, 1 and 3 stall at random.
     for (int unit = 0; unit < INSTANCES; unit++) begin
@@ -576,31 +563,21 @@
                  unit_done_cycle[unit] - last_sample_cycle - 2 * unit, unit_mismatches[unit]);
     end
 
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          check_instance(port, align_cycles[port]);
-          ports_running--;
-        end
-      join_none
-    end
-    wait_ports();
+    on_every_port(JOB_INSTANCE);
 
     // Every instance aligned the same profiles, so all report the same time.
     for (int unit = 1; unit < INSTANCES; unit++) begin
-      if (align_cycles[unit] !== align_cycles[0])
-        fail($sformatf("instance %0d: ALIGN_CYCLES %0d, instance 0 %0d", unit, align_cycles[unit],
-                       align_cycles[0]));
+      if (port_align[unit] !== port_align[0])
+        fail($sformatf("instance %0d: ALIGN_CYCLES %0d, instance 0 %0d", unit, port_align[unit],
+                       port_align[0]));
     end
-    if (align_cycles[0] > 1120 / lanes)
-      fail($sformatf("ALIGN_CYCLES %0d is above the limit of %0d", align_cycles[0], 1120 / lanes));
-    $display("bench: workload dwell in %0d instances, ALIGN_CYCLES %0d", INSTANCES, align_cycles[0]);
+    if (port_align[0] > 1120 / lanes)
+      fail($sformatf("ALIGN_CYCLES %0d is above the limit of %0d", port_align[0], 1120 / lanes));
+    $display("bench: workload dwell in %0d instances, ALIGN_CYCLES %0d", INSTANCES, port_align[0]);
 
     // Instance 0 takes every magnitude when offered, so its read-out gives the dwell time.
     $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE align_cycles %0d", align_cycles[0][15:0]);
+    $display("FIGURE align_cycles %0d", port_align[0][15:0]);
     $display("FIGURE dwell_cycles %0d", unit_done_cycle[0] - last_sample_cycle);
 
     // DONE cleared one instance at a time, so a crossed rp_done shows
@@ -686,19 +663,7 @@
     background_on = 1'b0;
     wait_stream_idle();
     require_boundary(name);
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          unit_write_reg(port, ADDR_GATE, dwell.gate);
-          unit_write_reg(port, ADDR_FRACTION, dwell.fraction);
-          unit_write_reg(port, ADDR_CTRL, CTRL_ARM);
-          ports_running--;
-        end
-      join_none
-    end
-    wait_ports();
+    on_every_port(JOB_SETTINGS_ARM);
     for (int unit = 0; unit < INSTANCES; unit++) begin
       unit_armed[unit] = 1'b1;
       unit_index[unit] = 0;
@@ -728,17 +693,10 @@
         unit_armed[unit] = 1'b0;
       end
     end
-    for (int unit = 0; unit < INSTANCES; unit++) begin
-      ports_running++;
-      fork
-        automatic int port = unit;
-        begin
-          check_dwell(port, dwells, name, fixed_present);
-          ports_running--;
-        end
-      join_none
-    end
-    wait_ports();
+    dwell_number = dwells;
+    dwell_name = name;
+    dwell_fixed = fixed_present;
+    on_every_port(JOB_DWELL);
     $display("bench: %s in %0d instances, %0d mismatches in instance 0", name, INSTANCES,
              unit_mismatches[0]);
   endtask
