@@ -221,9 +221,9 @@ level                   command                                                a
 ======================  =====================================================  ========  ========
 
 The row's former bench of three runs alone caught the same 28 and 19 of the
-default draw, but 25 of 30 and 16 of 20 under ``--seed 2``, below the bar, so
-the macro's runs were brought into the row's bench. With them the same
-command with ``--seed 2`` catches 26 of 30 and 17 of 20. Its survivors were
+default draw. On the draw of ``--only design,mutants --seed 2`` it caught 25
+of 30, below the bar, and 16 of 20, so the macro's runs were brought into the
+row's bench. With them that draw gives 26 of 30 and 17 of 20. Its survivors were
 not answered with new tests, and two of them look like weaknesses of the
 bench rather than changes that no port shows: the inverted ``phase != 3'd0``
 of the correlator's issue in one instance, and bit 25 of ``u_ref``'s data
