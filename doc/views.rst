@@ -193,20 +193,36 @@ Results
 -------
 
 We ran ``make views``, ``make check-views`` and ``make check-flat-row`` on the
-final layout of afu (the shift-hold stage, run r06) and the row routed on
-these views (run r07). The views come out in about three and a half minutes,
-the sign-off extraction included.
+final layout of afu and the row routed on these views, both from the clean
+rebuild of run r08. The views come out in about six minutes, the sign-off
+extraction included.
 
 ``make check-views`` passes at all three corners, with 650 arcs each. The
-input checks and the insertion agree to 0.1 ps. The worst output arc is
-``eo_i[8]``, 1.55% late at the slow corner (46 ps), 1.56% at the typical and
-1.48% (``eo_i[0]``) at the fast one. The flow's netlist without the
-diodes gives the same 1.55% on ``eo_i[8]``, so the diodes are not its
-cause. The view is later than the timer there: at 1 fF its table already
-gives 2.957 ns, where the timer gives 2.953 ns at the constraints' 10 fF.
-The cause has not been found (run r04 had 0.38% at worst, on another
-layout). The fault ``views_parasitics`` fails the check with 613 of
-650 arcs out.
+input checks and the insertion agree to 0.1 ps. Every output arc of the
+views is late by about the same share: 1.55% at the slow corner (46 ps on
+``eo_i[8]``), 1.57% at the typical and 1.49% at the fast one, on every
+stream, image and register-port output alike, rising and falling. The fault
+``views_parasitics`` fails the check (613 of 650 arcs out in run r07).
+
+We looked for the cause of that share as follows, and have not found it.
+
+- The view's table is linear enough: at its first load of 1 fF it already
+  gives 1.2803 ns for ``eo_q[0]`` at the fast corner, where the timer gives
+  1.2772 ns at the constraints' 10 fF. The interpolation to 10 fF is not
+  the cause.
+- The antenna diodes are not the cause: the flow's netlist without them
+  gave the same 1.55% on ``eo_i[8]`` (run r07).
+- A uniform share points to a derate that the writer keeps. With a 5% net
+  derate, early and late, the timer moves ``eo_q[0]`` by 7 ps of the 20 ps
+  at the fast corner, and with a 5% data derate by 11 ps, while the
+  register-port outputs then read 45 ps later than the view. Neither is
+  what the writer applies.
+
+What remains untested is how ``write_timing_model`` forms the clock path of
+an output arc (the clock pin's slew and the early or late tree). The share
+is a third of the 3% limit, and it is pessimistic for setup at the level
+above and optimistic for hold there by at most 46 ps, which the row's flat
+timing bounds below.
 
 ``make check-flat-row`` passes. The worst slack in ns over the four
 instances, functional mode:
@@ -215,35 +231,35 @@ instances, functional mode:
 boundary                            check  flat    views   flat    views
                                            slow    slow    fast    fast
 ==================================  =====  ======  ======  ======  ======
-stream into ``u_afu0``              setup  1.921   1.941   3.161   3.148
-stream into ``u_afu0``              hold   0.541   0.534   0.146   0.160
-``u_afuK`` to ``u_afuK+1``          setup  4.287   4.277   6.702   6.691
-``u_afuK`` to ``u_afuK+1``          hold   1.016   1.048   0.362   0.374
-stream out of ``u_afu3``            setup  1.807   1.393   3.122   2.964
-stream out of ``u_afu3``            hold   0.531   0.234   0.220   0.072
-image into ``u_afuK``               setup  0.840   0.889   3.322   3.313
-image into ``u_afuK``               hold   0.544   0.511   0.130   0.140
-image out of ``u_afuK``             setup  3.623   2.996   4.337   4.113
-image out of ``u_afuK``             hold   0.703   0.513   0.248   0.131
-register into ``u_afuK``            setup  8.868   8.914   11.521  11.532
-register into ``u_afuK``            hold   1.862   1.835   0.316   0.311
-register out of ``u_afuK``          setup  9.627   9.137   11.780  11.581
-register out of ``u_afuK``          hold   1.638   1.421   0.236   0.132
-scan into ``u_afuK``                setup  2.568   2.721   3.980   3.999
-scan into ``u_afuK``                hold   0.504   0.494   0.150   0.163
-scan out of ``u_afuK``              setup  2.715   2.360   4.012   3.877
-scan out of ``u_afuK``              hold   0.606   0.278   0.234   0.073
-scan into ``u_afuK`` (bounded)      setup  0.055   6.152   2.953   5.540
-scan out of ``u_afuK`` (bounded)    setup  4.159   1.390   4.693   3.534
-reset into ``u_afuK`` (bounded)     setup  3.160   5.520   4.188   5.201
+stream into ``u_afu0``              setup  1.944   1.960   3.170   3.155
+stream into ``u_afu0``              hold   0.532   0.529   0.143   0.159
+``u_afuK`` to ``u_afuK+1``          setup  4.306   4.296   6.711   6.700
+``u_afuK`` to ``u_afuK+1``          hold   1.020   1.052   0.358   0.370
+stream out of ``u_afu3``            setup  1.808   1.403   3.121   2.967
+stream out of ``u_afu3``            hold   0.535   0.236   0.219   0.071
+image into ``u_afuK``               setup  0.868   0.909   3.330   3.319
+image into ``u_afuK``               hold   0.502   0.477   0.112   0.125
+image out of ``u_afuK``             setup  3.639   3.035   4.345   4.128
+image out of ``u_afuK``             hold   0.717   0.521   0.250   0.134
+register into ``u_afuK``            setup  9.004   9.045   11.563  11.572
+register into ``u_afuK``            hold   1.880   1.850   0.322   0.317
+register out of ``u_afuK``          setup  9.628   9.153   11.778  11.586
+register out of ``u_afuK``          hold   1.652   1.440   0.241   0.137
+scan into ``u_afuK``                setup  2.594   2.736   3.983   3.999
+scan into ``u_afuK``                hold   0.504   0.496   0.151   0.166
+scan out of ``u_afuK``              setup  2.653   2.302   3.992   3.859
+scan out of ``u_afuK``              hold   0.616   0.284   0.235   0.074
+scan into ``u_afuK`` (bounded)      setup  0.070   6.041   2.958   5.497
+scan out of ``u_afuK`` (bounded)    setup  4.166   1.527   4.695   3.589
+reset into ``u_afuK`` (bounded)     setup  3.163   5.517   4.189   5.198
 ==================================  =====  ======  ======  ======  ======
 
-Outside the bounded rows the views read from 0.63 ns pessimistic to
-0.15 ns optimistic against flat. In shift mode, timed flat only, the worst
-setup slack is 12.87 ns and the worst hold slack 0.458 ns (slow) and
-0.152 ns (fast). The bounded crossing from ``scan_in[3]`` keeps 55 ps of
-setup flat at the slow corner; it is read only in test mode, where every
-flop runs on ``clk``.
+Outside the bounded rows the views read from 0.60 ns pessimistic to
+0.14 ns optimistic against flat. In shift mode, timed flat only and now
+with ``scan_en`` as a tester input, the worst setup slack is 12.93 ns and
+the worst hold slack 0.442 ns (slow) and 0.139 ns (fast). The bounded
+crossing from ``scan_in[3]`` keeps 70 ps of setup flat at the slow corner;
+it is read only in test mode, where every flop runs on ``clk``.
 
 Three faults were found on the way and mended: without the derated checks,
 ``make check-flat-row`` read the views up to 0.52 ns optimistic on the
@@ -253,6 +269,8 @@ check by 3.2% at the typical and fast corners. The earlier run r04 of this
 check failed on the reference and on the ``clk`` to ``reg_clk`` crossing,
 both since constrained in the row (*Row of four macros*, section Timing).
 
-Not checked: the views in shift mode, the views' antenna data (the abstract
-has none), and power in the Liberty files, which ``write_timing_model``
-does not write.
+Not checked: the views in shift mode (they are written in functional mode,
+where ``scan_en`` is held low, so the row's own shift timing sees no check
+at the macros' ``scan_en`` pins and flat timing alone times it), the views'
+antenna data (the abstract has none), and power in the Liberty files, which
+``write_timing_model`` does not write.
