@@ -52,10 +52,10 @@ Keep-outs:
 - TopMetal2 belongs to the chip, over the macro as well. The chip's supply
   straps cross the macro on it (see Supply) and its signals may too.
 - The abstract blocks Metal1 to TopMetal1 over the area that holds the
-  macro's shapes. Its obstructions in the released abstract run up to
-  y = (figure from the release run). Where they end short of the north edge
-  at 1,345.68 um, the chip adds a routing blockage on Metal1 to TopMetal1 over
-  the band that is left, because the band lies inside the outline.
+  macro's shapes. Its obstructions run from y = 0 to 1,338.75 um (run r08),
+  which leaves a band of 6.93 um along the north edge, up to 1,345.68 um,
+  unblocked in the LEF. The band lies inside the outline, so the chip adds a
+  routing blockage on Metal1 to TopMetal1 over it.
 
 No halo is needed between two instances, and the row places them with none.
 Standard cells may stand below the south edge. The row keeps the top row of
@@ -225,9 +225,11 @@ clock        period      setup         hold
 ===========  ==========  ============  ===========
 
 Inside the macro the clocks reach every flop 2.1 to 2.7 ns after the clock
-pin at the slow corner, with a skew within 0.6 ns. In run r06 ``clk`` arrives
-at 2.328 to 2.604 ns (skew 0.276 ns) and ``reg_clk`` at 2.642 to 2.651 ns,
-on the flow's nominal extraction. The views carry this insertion in three
+pin at the slow corner, with a skew within 0.6 ns. In run r08 ``clk`` arrives
+at 2.396 to 2.664 ns (skew 0.268 ns) and ``reg_clk`` at 2.558 to 2.565 ns on
+the parasitics that sign-off extracts at the slow corner, and at 1.010 to
+1.167 ns and 1.062 to 1.070 ns at the fast corner. The views carry this
+insertion in three
 ways (*Hand-off views of afu*, section Timing models):
 
 - each Liberty model gives the least and greatest insertion of each clock
@@ -241,30 +243,41 @@ ways (*Hand-off views of afu*, section Timing models):
 
 The chip therefore sets no latency of its own on the macro's clock pins, and
 the arcs of each view time the pins against the chip's registers as they
-stand. The mean insertions that the released views give, late and early, are
-(figure from the release run).
+stand. The mean insertions at the flops that the views of run r08 give, in
+ns:
+
+===========  ==========  =====  =====  =====
+clock        corner      mean   late   early
+===========  ==========  =====  =====  =====
+``clk``      slow        2.433  2.555  2.312
+``clk``      typical     1.542  1.619  1.465
+``clk``      fast        1.048  1.101  0.996
+``reg_clk``  slow        2.493  2.618  2.368
+``reg_clk``  typical     1.562  1.640  1.484
+``reg_clk``  fast        1.048  1.100  0.995
+===========  ==========  =====  =====  =====
 
 The stream crosses each boundary from a register of instance K beside its
 east pins to a register of instance K+1 beside its west pins, with nothing
 between them but the two touching pins. Timed flat on the netlists and
-parasitics of the row of run r07 (*Hand-off views of afu*, section Results),
+parasitics of the row of run r08 (*Hand-off views of afu*, section Results),
 its worst slacks over the three boundaries are:
 
 ==========  ===========  ===========
 check       slow         fast
 ==========  ===========  ===========
-setup       4.287 ns     6.702 ns
-hold        1.016 ns     0.362 ns
+setup       4.306 ns     6.711 ns
+hold        1.020 ns     0.358 ns
 ==========  ===========  ===========
 
 A ``clk`` that reaches instance K+1 later than instance K adds to the setup
 slack of that boundary and takes the same from its hold slack. One that
 reaches it earlier does the reverse. The chip may therefore let the ``clk``
-pin of each instance lag that of its west neighbour by at most 0.36 ns and
-lead it by at most 4.29 ns, with the chip's own derates, at every corner.
+pin of each instance lag that of its west neighbour by at most 0.35 ns and
+lead it by at most 4.30 ns, with the chip's own derates, at every corner.
 These bounds count from the arrivals that the row's mirrored tree gave in
-run r07, whose spread between the four macro pins is (figure from the
-release run). The slacks already hold the uncertainties above and the 5%
+run r08, 0.910 to 0.957 ns at the four macro pins at the slow corner on the
+row flow's extraction (a spread of 47 ps). The slacks already hold the uncertainties above and the 5%
 derates. We recommend balancing the four pins as the row does, which keeps
 the whole hold margin for variation in the chip's tree.
 
@@ -345,20 +358,20 @@ the pin, or from an ``sg13g2_buf_4`` leaf for the shared ports.
 The three Liberty views:
 
 ===========  ====================  ============  ==================================
-view         cells                 SRAMs         worst arc against the macro (r07)
+view         cells                 SRAMs         worst arc against the macro (r08)
 ===========  ====================  ============  ==================================
 slow         1.08 V, 125 C         125 C         ``eo_i[8]``, 1.55% late (46 ps)
-typical      1.20 V, 25 C          25 C          ``eo_i[8]``, 1.56% late
-fast         1.32 V, -40 C         -55 C         ``eo_i[0]``, 1.48% late
+typical      1.20 V, 25 C          25 C          ``eo_i[8]``, 1.57% late
+fast         1.32 V, -40 C         -55 C         ``eo_i[0]``, 1.49% late
 ===========  ====================  ============  ==================================
 
 ``make check-views`` times the extracted macro at each corner and compares
 all 650 arcs of that corner's view with it. An arc agrees within 3%, or within
-5 ps where 3% is less. In run r07 every arc agrees at all three corners. The
+5 ps where 3% is less. In run r08 every arc agrees at all three corners. The
 input checks and the insertion agree within 0.1 ps, and the worst arcs are
 the output arcs above, whose cause is not found. The views hold functional
 mode only, and no power. Timed on the views, the row's boundaries read from
-0.63 ns pessimistic to 0.15 ns optimistic against flat timing in run r07,
+0.60 ns pessimistic to 0.14 ns optimistic against flat timing in run r08,
 within the 0.25 ns of optimism that the flat check allows. The paths under a
 latency-ignoring bound (resets and the ``scan_in[3]`` and ``scan_out[3]``
 crossings) are judged flat alone.
@@ -396,10 +409,9 @@ every scan flop and the test enable of every clock gate. Scan shift is
 ``clk`` at 25 MHz (40 ns).
 
 Every flop of the macro is on one of eight chains, from ``scan_in[c]`` to
-``scan_out[c]``. In run r06 the chains hold 5,253 flops, 657 in each of
-chains 0 to 4 and 656 in each of chains 5 to 7, in the order by chain that
-run r04 lists. No
-chain ends on the first stage of a synchronizer. The SRAMs are on no chain.
+``scan_out[c]``. In run r08 the chains hold 5,253 flops, 657 in each of
+chains 0 to 4 and 656 in each of chains 5 to 7. No chain ends on the first
+stage of a synchronizer. The SRAMs are on no chain.
 
 The scan chain description is ``afu_scan_chains.tsv`` among the views, the
 file that ``flow/scripts/scan_stitch.tcl`` writes at placement
@@ -421,7 +433,7 @@ column        contents
 Falling-edge flops lead their chain. A bit shifted in leaves its chain after
 as many cycles as the chain has flops, one fewer if the chain opens with
 falling-edge flops. ``make check-scan-shift`` simulates this on the final
-netlist of run r06 and passes.
+netlist of run r08 and passes.
 
 The tester drives and strobes every pin a quarter of the shift period outside
 the macro, counted from the mean ``clk`` arrival at the flops, as the
@@ -430,18 +442,22 @@ macro's and the row's shift constraints give:
 ================================  =====================================
 pins                              budget in scan shift (40 ns)
 ================================  =====================================
-``scan_in``, and every other      input 10.0 ns max, 0 min
-input held by the tester
+``scan_in``, ``scan_en``, and      input 10.0 ns max, 0 min
+every other input held by the
+tester
 ``scan_out``, and every other     output 10.0 ns max, 0 min
 output strobed
 ``rst_n``, ``reg_rst_n``          held high, at most 20 ns from the pin,
                                   no hold
 ================================  =====================================
 
-In run r07 the row's sign-off gives +18.588 ns of setup in shift at the slow
-corner. Timed flat, its worst shift setup slack is 12.87 ns and its worst
-hold slack 0.458 ns (slow) and 0.152 ns (fast). The views hold functional
-mode only, so shift is timed flat alone.
+Shift mode leaves ``scan_en`` free, so the shift cycles and the capture
+cycle are both timed at the 40 ns test clock, hold at the fast corner
+included. In capture, paths between the two clock domains are paths of
+``clk`` alone, and the macro's last flow stage repairs their hold. Timed
+flat in run r08, the row's worst shift-mode setup slack is 12.93 ns and its
+worst hold slack 0.442 ns (slow) and 0.139 ns (fast). The views hold
+functional mode only, so shift is timed flat alone at the row.
 
 The row does not join the chains of its instances. Each instance keeps its
 eight chains on the row's own ports ``iK_scan_in[7:0]`` and
@@ -451,9 +467,6 @@ shared ports that reach the four instances through mirrored trees. A chip
 that joins chain c of instance K to chain c of instance K+1 gets eight
 chains of 2,628 or 2,624 flops, and must time each link in shift itself.
 
-Capture is not timed. Sign-off times functional mode and scan shift, with
-``scan_en`` constant in each, and the flow repaired ``scan_en`` against a
-3.3 ns budget only.
 
 SRAMs
 -----
