@@ -130,3 +130,6 @@ export AFU_CLOSURE_CAP_MARGIN = 10
 # Hold in scan shift is repaired last, on sign-off's parasitics, with the hold margin of the
 # fast corner's checks; the closure's layout missed it by up to 9 ps at two endpoints.
 export AFU_SHIFT_HOLD_MARGIN = 0.05
+# Slew and capacitance are repaired again on the same parasitics, to the closure's margins.
+export AFU_SHIFT_HOLD_SLEW_MARGIN = 20
+export AFU_SHIFT_HOLD_CAP_MARGIN = 10
