@@ -21,16 +21,16 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 remove_fillers
 set places [eco_snapshot]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(AFU_SHIFT_HOLD_MARGIN)
-shift_report "hold repaired"
 
 # SLEW ON THE LAST PARASITICS
 # The second closure round routes every SRAM pin's net again, and nothing after it looked at their
 # slew: u_env's A_DIN[30] came out 1.5 ps over its 0.595 ns limit at the slow corner (run r08).
-# Slew and capacitance are repaired here with the closure's margins, and hold once more after it.
+# Slew and capacitance are repaired here with the closure's margins, ahead of the hold repair:
+# after it, repair_design stops on the hold buffers' missing global routes (RSZ-0074).
 repair_design -slew_margin $::env(AFU_SHIFT_HOLD_SLEW_MARGIN) -cap_margin $::env(AFU_SHIFT_HOLD_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(AFU_SHIFT_HOLD_MARGIN)
 shift_report "slew and capacitance repaired"
+repair_timing -hold -hold_margin $::env(AFU_SHIFT_HOLD_MARGIN)
+shift_report "hold repaired"
 detailed_placement
 global_route -end_incremental
 
