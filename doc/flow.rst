@@ -29,7 +29,8 @@ make target       folder (under build/)     what our hooks add to the stock stag
 ``global-route``  ``afu_layout``            layer adjustments (``fastroute.tcl``), antenna repair,
                                             clock figures on the global routes
 ``route``         ``afu_layout``            detailed routing, fill cells
-``eco``           ``afu_layout`` (``eco``)  extraction, root stages trimmed to the window, clock
+``eco``           ``afu_layout`` (``eco``)  extraction, root stages trimmed to the window by their
+                                            measured delay, 0.15 ns under the ceiling, clock
                                             fanout split, repair on new global routes, routing again
                                             (``eco.tcl``, ``eco_route.tcl``)
 ``closure``       ``afu_layout``            two rounds of repair on the parasitics that sign-off
@@ -99,7 +100,11 @@ closure's layout missed hold there by up to 9 ps. ``shift_hold.tcl`` reads
 layout, repairs hold with a 0.05 ns margin, and routes the touched nets
 again. The shift constraints leave ``scan_en`` free with the tester's
 10 ns budget, so the repair covers the capture cycle too, where paths
-between the two clock domains become paths of ``clk`` alone. On these
+between the two clock domains become paths of ``clk`` alone. Ahead of the
+hold repair the stage repairs slew and capacitance to the closure's
+margins, because the second closure round routes every SRAM pin's net
+again and nothing after it looked at them (one ``A_DIN`` pin was 1.5 ps over
+its limit in run r08). On these
 layouts the router reads the SRAM pins' wiring back without DRT-1010, so
 their nets keep their wires here. The stage's results carry the functional
 constraints again.

@@ -456,7 +456,7 @@ cycle are both timed at the 40 ns test clock, hold at the fast corner
 included. In capture, paths between the two clock domains are paths of
 ``clk`` alone, and the macro's last flow stage repairs their hold. Timed
 flat in run r08, the row's worst shift-mode setup slack is 12.93 ns and its
-worst hold slack 0.442 ns (slow) and 0.139 ns (fast). The views hold
+worst hold slack 0.442 ns (slow) and 0.141 ns (fast). The views hold
 functional mode only, so shift is timed flat alone at the row.
 
 The row does not join the chains of its instances. Each instance keeps its

@@ -140,16 +140,16 @@ beneath it. That gives 130 VDD and 129 VSS bumps over the row. A chip with
 a coarser array or a pad ring must check the row's drop again with its own
 feed points.
 
-===========  =========  =============  ==========  =====
-level        power      feed points    worst drop  limit
-===========  =========  =============  ==========  =====
-``afu``      60.2 mW    325 a net      0.11%       2%
-``afu_row``  241.3 mW   130 and 129    0.12%       1%
-===========  =========  =============  ==========  =====
+===========  =========  =============  ==========  =====  ====
+level        power      feed points    worst drop  limit  run
+===========  =========  =============  ==========  =====  ====
+``afu``      60.3 mW    325 a net      0.103%      2%     r08
+``afu_row``  241.7 mW   130 and 129    0.125%      1%     r07
+===========  =========  =============  ==========  =====  ====
 
 Both figures are static drops at the typical corner on the workload of the
-macro's testbench. The row's figure counts each macro at the 60.2 mW of the
-macro's own run.
+macro's testbench. The row's figure counts each macro at the power of the
+macro's own run (60.3 mW in run r06).
 
 Timing
 ------

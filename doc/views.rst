@@ -236,29 +236,29 @@ stream into ``u_afu0``              hold   0.532   0.529   0.143   0.159
 ``u_afuK`` to ``u_afuK+1``          setup  4.306   4.296   6.711   6.700
 ``u_afuK`` to ``u_afuK+1``          hold   1.020   1.052   0.358   0.370
 stream out of ``u_afu3``            setup  1.808   1.403   3.121   2.967
-stream out of ``u_afu3``            hold   0.535   0.236   0.219   0.071
-image into ``u_afuK``               setup  0.868   0.909   3.330   3.319
-image into ``u_afuK``               hold   0.502   0.477   0.112   0.125
+stream out of ``u_afu3``            hold   0.536   0.236   0.219   0.071
+image into ``u_afuK``               setup  0.860   0.904   3.327   3.317
+image into ``u_afuK``               hold   0.510   0.481   0.115   0.127
 image out of ``u_afuK``             setup  3.639   3.035   4.345   4.128
 image out of ``u_afuK``             hold   0.717   0.521   0.250   0.134
-register into ``u_afuK``            setup  9.004   9.045   11.563  11.572
-register into ``u_afuK``            hold   1.880   1.850   0.322   0.317
-register out of ``u_afuK``          setup  9.628   9.153   11.778  11.586
-register out of ``u_afuK``          hold   1.652   1.440   0.241   0.137
-scan into ``u_afuK``                setup  2.594   2.736   3.983   3.999
+register into ``u_afuK``            setup  9.008   9.049   11.564  11.573
+register into ``u_afuK``            hold   1.884   1.854   0.324   0.319
+register out of ``u_afuK``          setup  9.620   9.136   11.775  11.578
+register out of ``u_afuK``          hold   1.622   1.399   0.232   0.124
+scan into ``u_afuK``                setup  2.594   2.737   3.983   3.999
 scan into ``u_afuK``                hold   0.504   0.496   0.151   0.166
-scan out of ``u_afuK``              setup  2.653   2.302   3.992   3.859
+scan out of ``u_afuK``              setup  2.653   2.303   3.992   3.859
 scan out of ``u_afuK``              hold   0.616   0.284   0.235   0.074
-scan into ``u_afuK`` (bounded)      setup  0.070   6.041   2.958   5.497
-scan out of ``u_afuK`` (bounded)    setup  4.166   1.527   4.695   3.589
-reset into ``u_afuK`` (bounded)     setup  3.163   5.517   4.189   5.198
+scan into ``u_afuK`` (bounded)      setup  0.073   6.039   2.959   5.496
+scan out of ``u_afuK`` (bounded)    setup  4.165   1.532   4.695   3.591
+reset into ``u_afuK`` (bounded)     setup  3.164   5.518   4.189   5.198
 ==================================  =====  ======  ======  ======  ======
 
 Outside the bounded rows the views read from 0.60 ns pessimistic to
 0.14 ns optimistic against flat. In shift mode, timed flat only and now
 with ``scan_en`` as a tester input, the worst setup slack is 12.93 ns and
-the worst hold slack 0.442 ns (slow) and 0.139 ns (fast). The bounded
-crossing from ``scan_in[3]`` keeps 70 ps of setup flat at the slow corner;
+the worst hold slack 0.442 ns (slow) and 0.141 ns (fast). The bounded
+crossing from ``scan_in[3]`` keeps 73 ps of setup flat at the slow corner;
 it is read only in test mode, where every flop runs on ``clk``.
 
 Three faults were found on the way and mended: without the derated checks,

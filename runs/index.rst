@@ -99,3 +99,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 0
      - 8,589 (the row's own cells)
      - `r07 <r07_row/README.rst>`_
+   * - r08
+     - 40d8ec2
+     - clean rebuild of both levels; sign-off of afu fails one slew item (1.5 ps)
+     - +0.132 at sign-off
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 872,841
+     - `r08 <r08_rebuild/README.rst>`_

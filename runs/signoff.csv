@@ -3,20 +3,20 @@ afu,align_cycles_per_two_lanes,305
 afu,bench_align_cycles,305
 afu,bench_dwell_cycles,26328
 afu,bench_lanes,2
-afu,cell_area_um2,873038
+afu,cell_area_um2,872841
 afu,core_area_um2,2.47867e+06
 afu,die_area_um2,2.52751e+06
 afu,dwell_cycles_per_two_lanes,26328
 afu,excepted_endpoints,2162
-afu,exceptions,13
-afu,hold_slack_ns,0.059469
+afu,exceptions,12
+afu,hold_slack_ns,0.054388
 afu,max_delays_ns,33.333
 afu,period_ns,8.333
-afu,power_mw,60.2943
-afu,setup_slack_ns,0.106877
+afu,power_mw,60.2975
+afu,setup_slack_ns,0.132005
 afu,synth_cells,47497
-afu,timed_endpoints,23913
-afu,wire_length_um,2.90142e+06
+afu,timed_endpoints,29179
+afu,wire_length_um,2.90164e+06
 afu_row,bench_align_cycles,305
 afu_row,bench_dwell_cycles,26328
 afu_row,bench_lanes,2
