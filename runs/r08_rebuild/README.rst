@@ -93,7 +93,13 @@ bench) was also run with ``--release``: 30 passed, ``electrical`` failed on
 the same pin, and ``faults`` caught all five faults, the release-only
 ``scan_in_crossed`` and ``views_parasitics`` among them; ``record`` passed
 against the plain run's figures. The release run of the final layout is
-@@RELEASE2@@
+the same: ``signoff run signoff/afu.toml -j 6 --release`` says
+
+.. code-block:: text
+
+   SIGNOFF FAIL afu (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
+
+with ``faults`` 5 of 5 and ``record`` passing.
 
 Own checks
 ----------

@@ -110,8 +110,8 @@ make handoff
 ```
 
 On the build of run r08, `afu` misses that by the one slew item above (its
-release run on the layout before the last shift-hold change: 30 groups
-pass, every fault is caught), and the row's runs were not made. `make handoff` was run on that build, and gives the files
+release run: 30 groups pass, every fault is caught, `electrical` fails),
+and the row's runs were not made. `make handoff` was run on that build, and gives the files
 listed under Hand-off below with their manifest.
 
 ## RTL freeze
