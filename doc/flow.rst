@@ -101,10 +101,21 @@ layout, repairs hold with a 0.05 ns margin, and routes the touched nets
 again. The shift constraints leave ``scan_en`` free with the tester's
 10 ns budget, so the repair covers the capture cycle too, where paths
 between the two clock domains become paths of ``clk`` alone. Ahead of the
-hold repair the stage repairs slew and capacitance to the closure's
-margins, because the second closure round routes every SRAM pin's net
-again and nothing after it looked at them (one ``A_DIN`` pin was 1.5 ps over
-its limit in run r08). On these
+hold repair the stage mends two things on the same parasitics that
+nothing after the second closure round looked at. First, slew at the
+pins: ``repair_design`` judges each net by its own wire estimate, not by
+the parasitics read (EST-0027), and in run r08 it left one ``A_DIN`` pin
+1.5 ps over its limit. The stage takes the pins from OpenSTA's slew check
+on the parasitics read, and gives the driver of each pin over its limit
+less ``AFU_SHIFT_HOLD_SLEW_MARGIN`` (20%, slow corner; the limit itself at
+the fast corner) its next drive strength; ``repair_design`` then still
+serves the nets that its own estimate finds over. Second, the SRAM clock
+lead: the closure rounds move the flops' clock and not the SRAM branches,
+and in run r08 ``u_hist1`` led its flops by 0.596 ns against the planned
+0.6 ns. Each step gives the cell of that SRAM's branch whose next drive
+strength lengthens the lead most that strength, until the lead is
+``AFU_SRAM_LEAD_FLOOR`` plus ``AFU_SHIFT_HOLD_LEAD_MARGIN`` (0.63 ns) or
+more. On these
 layouts the router reads the SRAM pins' wiring back without DRT-1010, so
 their nets keep their wires here. The stage's results carry the functional
 constraints again.

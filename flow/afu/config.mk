@@ -133,3 +133,7 @@ export AFU_SHIFT_HOLD_MARGIN = 0.05
 # Slew and capacitance are repaired again on the same parasitics, to the closure's margins.
 export AFU_SHIFT_HOLD_SLEW_MARGIN = 20
 export AFU_SHIFT_HOLD_CAP_MARGIN = 10
+# Each SRAM clock pin leads the mean of its interface flops by at least the planned floor of the
+# 0.6 to 1.0 ns window, plus a margin for the routing that follows, at the slow corner.
+export AFU_SRAM_LEAD_FLOOR = 0.6
+export AFU_SHIFT_HOLD_LEAD_MARGIN = 0.03
