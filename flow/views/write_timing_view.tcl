@@ -16,9 +16,12 @@ close $file
 if {$drivers} { error "$drivers set_driving_cell commands survive in $::env(VIEWS_SDC)" }
 
 # PARASITICS
-# Read once the constraints are in. OpenSTA reduces each net with the port load that it sees at
-# the first timing after the SPEF, and keeps that reduction when write_timing_model sets the
-# loads aside. Timed before, every output arc would carry the constraints' 10 fF twice.
+# OpenSTA reduces each net with the port load that it sees at the first timing after the SPEF, and
+# keeps that reduction whatever load is set later, write_timing_model's own loads included. With
+# the constraints' 10 fF in that reduction, every output table carried it inside as well as on its
+# load axis: 1.5% late at every output (46 ps on eo_i[8] at the slow corner, run r08). The outputs
+# are therefore unloaded before the SPEF is read.
+set_load 0 [all_outputs]
 read_spef $::env(VIEWS_SPEF)
 
 # INSERTION DELAY
