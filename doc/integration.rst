@@ -19,7 +19,7 @@ Outline and placement
 ---------------------
 
 The outline was frozen at RTL freeze (commit 8c7abfb, floorplan of run r04)
-and the macro signed off inside it (run r06).
+and the macro signed off inside it (run r09).
 
 =================================  ===============================================
 item                               value
@@ -38,7 +38,7 @@ pins to the north edge.
 
 In ``afu_row`` the lower-left corners lie at x = 19.20 + k x 1,878.24 um and
 y = 42.00 um for ``u_afu0`` to ``u_afu3`` (``flow/afu_row/arrangement.tcl``,
-laid out in run r07). Both offsets are whole numbers of track pitches, so
+laid out in run r09). Both offsets are whole numbers of track pitches, so
 the macros' pins stay on the chip's tracks. The chip must place its
 instances on the same grid, and at one height, so that each east pin meets
 the west pin of the next instance exactly.
@@ -52,7 +52,7 @@ Keep-outs:
 - TopMetal2 belongs to the chip, over the macro as well. The chip's supply
   straps cross the macro on it (see Supply) and its signals may too.
 - The abstract blocks Metal1 to TopMetal1 over the area that holds the
-  macro's shapes. Its obstructions run from y = 0 to 1,338.75 um (run r08),
+  macro's shapes. Its obstructions run from y = 0 to 1,338.75 um (run r09),
   which leaves a band of 6.93 um along the north edge, up to 1,345.68 um,
   unblocked in the LEF. The band lies inside the outline, so the chip adds a
   routing blockage on Metal1 to TopMetal1 over it.
@@ -194,7 +194,7 @@ ring) has no share left.
 ===============  ==============================  ==================  =====  ====
 level            power at the workload           worst static drop   limit  run
 ===============  ==============================  ==================  =====  ====
-``afu``          60.3 mW                         0.10%               2%     r06
+``afu``          60.3 mW                         0.103%              2%     r09
 ``afu_row``      241.7 mW (four macros, strip)   0.124% VDD,         1%     r07
                                                  0.125% VSS
 ===============  ==============================  ==================  =====  ====
@@ -225,10 +225,10 @@ clock        period      setup         hold
 ===========  ==========  ============  ===========
 
 Inside the macro the clocks reach every flop 2.1 to 2.7 ns after the clock
-pin at the slow corner, with a skew within 0.6 ns. In run r08 ``clk`` arrives
-at 2.396 to 2.664 ns (skew 0.268 ns) and ``reg_clk`` at 2.558 to 2.565 ns on
-the parasitics that sign-off extracts at the slow corner, and at 1.010 to
-1.167 ns and 1.062 to 1.070 ns at the fast corner. The views carry this
+pin at the slow corner, with a skew within 0.6 ns. In run r09 ``clk`` arrives
+at 2.398 to 2.665 ns (skew 0.267 ns) and ``reg_clk`` at 2.562 to 2.569 ns on
+the parasitics that sign-off extracts at the slow corner, and at 1.012 to
+1.169 ns and 1.063 to 1.072 ns at the fast corner. The views carry this
 insertion in three
 ways (*Hand-off views of afu*, section Timing models):
 
@@ -243,30 +243,30 @@ ways (*Hand-off views of afu*, section Timing models):
 
 The chip therefore sets no latency of its own on the macro's clock pins, and
 the arcs of each view time the pins against the chip's registers as they
-stand. The mean insertions at the flops that the views of run r08 give, in
+stand. The mean insertions at the flops that the views of run r09 give, in
 ns:
 
 ===========  ==========  =====  =====  =====
 clock        corner      mean   late   early
 ===========  ==========  =====  =====  =====
-``clk``      slow        2.433  2.555  2.312
-``clk``      typical     1.542  1.619  1.465
-``clk``      fast        1.048  1.101  0.996
-``reg_clk``  slow        2.493  2.618  2.368
-``reg_clk``  typical     1.562  1.640  1.484
-``reg_clk``  fast        1.048  1.100  0.995
+``clk``      slow        2.438  2.560  2.316
+``clk``      typical     1.546  1.623  1.469
+``clk``      fast        1.052  1.104  0.999
+``reg_clk``  slow        2.498  2.623  2.373
+``reg_clk``  typical     1.565  1.643  1.487
+``reg_clk``  fast        1.049  1.102  0.997
 ===========  ==========  =====  =====  =====
 
 The stream crosses each boundary from a register of instance K beside its
 east pins to a register of instance K+1 beside its west pins, with nothing
 between them but the two touching pins. Timed flat on the netlists and
-parasitics of the row of run r08 (*Hand-off views of afu*, section Results),
+parasitics of the row of run r09 (*Hand-off views of afu*, section Results),
 its worst slacks over the three boundaries are:
 
 ==========  ===========  ===========
 check       slow         fast
 ==========  ===========  ===========
-setup       4.306 ns     6.711 ns
+setup       4.307 ns     6.712 ns
 hold        1.020 ns     0.358 ns
 ==========  ===========  ===========
 
@@ -276,8 +276,8 @@ reaches it earlier does the reverse. The chip may therefore let the ``clk``
 pin of each instance lag that of its west neighbour by at most 0.35 ns and
 lead it by at most 4.30 ns, with the chip's own derates, at every corner.
 These bounds count from the arrivals that the row's mirrored tree gave in
-run r08, 0.910 to 0.957 ns at the four macro pins at the slow corner on the
-row flow's extraction (a spread of 47 ps). The slacks already hold the uncertainties above and the 5%
+run r09, 0.911 to 0.957 ns at the four macro pins at the slow corner on the
+row flow's extraction, midway between early and late (a spread of 46 ps). The slacks already hold the uncertainties above and the 5%
 derates. We recommend balancing the four pins as the row does, which keeps
 the whole hold margin for variation in the chip's tree.
 
@@ -358,20 +358,20 @@ the pin, or from an ``sg13g2_buf_4`` leaf for the shared ports.
 The three Liberty views:
 
 ===========  ====================  ============  ==================================
-view         cells                 SRAMs         worst arc against the macro (r08)
+view         cells                 SRAMs         worst arc against the macro (r09)
 ===========  ====================  ============  ==================================
-slow         1.08 V, 125 C         125 C         ``eo_i[8]``, 1.55% late (46 ps)
-typical      1.20 V, 25 C          25 C          ``eo_i[8]``, 1.57% late
-fast         1.32 V, -40 C         -55 C         ``eo_i[0]``, 1.49% late
+slow         1.08 V, 125 C         125 C         ``rp_rdata[21]``, 0.16% early (8.1 ps)
+typical      1.20 V, 25 C          25 C          ``rp_rdata[15]``, 0.18% early
+fast         1.32 V, -40 C         -55 C         ``rp_rdata[5]``, 0.19% early
 ===========  ====================  ============  ==================================
 
 ``make check-views`` times the extracted macro at each corner and compares
 all 650 arcs of that corner's view with it. An arc agrees within 3%, or within
-5 ps where 3% is less. In run r08 every arc agrees at all three corners. The
+5 ps where 3% is less. In run r09 every arc agrees at all three corners. The
 input checks and the insertion agree within 0.1 ps, and the worst arcs are
-the output arcs above, whose cause is not found. The views hold functional
+the register port's falling outputs above. The views hold functional
 mode only, and no power. Timed on the views, the row's boundaries read from
-0.60 ns pessimistic to 0.14 ns optimistic against flat timing in run r08,
+0.557 ns pessimistic to 0.142 ns optimistic against flat timing in run r09,
 within the 0.25 ns of optimism that the flat check allows. The paths under a
 latency-ignoring bound (resets and the ``scan_in[3]`` and ``scan_out[3]``
 crossings) are judged flat alone.
@@ -409,7 +409,7 @@ every scan flop and the test enable of every clock gate. Scan shift is
 ``clk`` at 25 MHz (40 ns).
 
 Every flop of the macro is on one of eight chains, from ``scan_in[c]`` to
-``scan_out[c]``. In run r08 the chains hold 5,253 flops, 657 in each of
+``scan_out[c]``. In run r09 the chains hold 5,253 flops, 657 in each of
 chains 0 to 4 and 656 in each of chains 5 to 7. No chain ends on the first
 stage of a synchronizer. The SRAMs are on no chain.
 
@@ -433,7 +433,7 @@ column        contents
 Falling-edge flops lead their chain. A bit shifted in leaves its chain after
 as many cycles as the chain has flops, one fewer if the chain opens with
 falling-edge flops. ``make check-scan-shift`` simulates this on the final
-netlist of run r08 and passes.
+netlist of run r09 and passes.
 
 The tester drives and strobes every pin a quarter of the shift period outside
 the macro, counted from the mean ``clk`` arrival at the flops, as the
@@ -455,8 +455,8 @@ Shift mode leaves ``scan_en`` free, so the shift cycles and the capture
 cycle are both timed at the 40 ns test clock, hold at the fast corner
 included. In capture, paths between the two clock domains are paths of
 ``clk`` alone, and the macro's last flow stage repairs their hold. Timed
-flat in run r08, the row's worst shift-mode setup slack is 12.93 ns and its
-worst hold slack 0.442 ns (slow) and 0.141 ns (fast). The views hold
+flat in run r09, the row's worst shift-mode setup slack is 12.94 ns and its
+worst hold slack 0.441 ns (slow) and 0.140 ns (fast). The views hold
 functional mode only, so shift is timed flat alone at the row.
 
 The row does not join the chains of its instances. Each instance keeps its
@@ -490,13 +490,8 @@ Open items and known limits
 
 Open, as the README lists them:
 
-- The views' output arcs are up to 1.56% late (``eo_i[8]``, 46 ps at the
-  slow corner), within the 3% limit. The cause is not found.
 - Bench gaps in ``signoff/pending``: four surviving mutants that no port
-  shows, ``LANES`` = 1 not simulated, and a pulse dropped while its job waits.
-- The locked cell count (64,000) misstates the requirements' "about
-  32,000". The measured count passes under either, and ``signoff/pending``
-  lists it as ``size/cells``.
+  shows, and ``LANES`` = 1 not simulated.
 
 Known limits of the hand-off:
 

@@ -193,36 +193,34 @@ Results
 -------
 
 We ran ``make views``, ``make check-views`` and ``make check-flat-row`` on the
-final layout of afu and the row routed on these views, both from the clean
-rebuild of run r08. The views come out in about six minutes, the sign-off
-extraction included.
+final layout of afu and the row routed on these views, both from the build
+of run r09 (commit fb4673c). The views come out in about four minutes, the
+sign-off extraction included.
 
 ``make check-views`` passes at all three corners, with 650 arcs each. The
-input checks and the insertion agree to 0.1 ps. Every output arc of the
-views is late by about the same share: 1.55% at the slow corner (46 ps on
-``eo_i[8]``), 1.57% at the typical and 1.49% at the fast one, on every
-stream, image and register-port output alike, rising and falling. The fault
-``views_parasitics`` fails the check (613 of 650 arcs out in run r07).
+input checks and the insertion agree to 0.1 ps. The worst output arc is
+8.1 ps early at the slow corner (``rp_rdata[21]`` falling, 0.16%), 5.8 ps
+at the typical and 4.1 ps at the fast one (0.19%); ``eo_i[8]`` agrees to
+0.2 ps. The fault ``views_parasitics`` fails the check (613 of 650 arcs out
+in run r07).
 
-We looked for the cause of that share as follows, and have not found it.
-
-- The view's table is linear enough: at its first load of 1 fF it already
-  gives 1.2803 ns for ``eo_q[0]`` at the fast corner, where the timer gives
-  1.2772 ns at the constraints' 10 fF. The interpolation to 10 fF is not
-  the cause.
-- The antenna diodes are not the cause: the flow's netlist without them
-  gave the same 1.55% on ``eo_i[8]`` (run r07).
-- A uniform share points to a derate that the writer keeps. With a 5% net
-  derate, early and late, the timer moves ``eo_q[0]`` by 7 ps of the 20 ps
-  at the fast corner, and with a 5% data derate by 11 ps, while the
-  register-port outputs then read 45 ps later than the view. Neither is
-  what the writer applies.
-
-What remains untested is how ``write_timing_model`` forms the clock path of
-an output arc (the clock pin's slew and the early or late tree). The share
-is a third of the 3% limit, and it is pessimistic for setup at the level
-above and optimistic for hold there by at most 46 ps, which the row's flat
-timing bounds below.
+Until run r08 every output arc was late by about the same share: 1.55% at
+the slow corner (46 ps on ``eo_i[8]``), 1.57% at the typical and 1.49% at
+the fast one. The cause was the order of the writer's session. OpenSTA
+reduces each net with the port load that it sees at the first timing after
+the SPEF, and keeps that reduction whatever load is set later. The writer
+read the SPEF after the constraints, so the reduction held their 10 fF, and
+``write_timing_model`` then added its own load on top: each table carried
+the 10 fF inside as well as on its load axis. A session on the macro shows
+it: with the constraints' load ``output5639/X``, which drives ``eo_i[8]``,
+sees 11.4 fF and the port is reached at 2.954 ns (falling, slow), and a
+``set_load 0`` after the SPEF leaves both unchanged; with the load set to 0
+before the SPEF it sees 1.4 fF and 2.913 ns. The view's table gave
+2.958 ns at its first load of 1 fF, the macro's figure at about 10 fF more.
+The writer now unloads the outputs before it reads the SPEF
+(``write_timing_view.tcl``). What was tried before and ruled out: the
+interpolation of the table, the antenna diodes, and a derate that the
+writer keeps.
 
 ``make check-flat-row`` passes. The worst slack in ns over the four
 instances, functional mode:
@@ -231,34 +229,34 @@ instances, functional mode:
 boundary                            check  flat    views   flat    views
                                            slow    slow    fast    fast
 ==================================  =====  ======  ======  ======  ======
-stream into ``u_afu0``              setup  1.944   1.960   3.170   3.155
+stream into ``u_afu0``              setup  1.945   1.961   3.170   3.155
 stream into ``u_afu0``              hold   0.532   0.529   0.143   0.159
-``u_afuK`` to ``u_afuK+1``          setup  4.306   4.296   6.711   6.700
-``u_afuK`` to ``u_afuK+1``          hold   1.020   1.052   0.358   0.370
-stream out of ``u_afu3``            setup  1.808   1.403   3.121   2.967
-stream out of ``u_afu3``            hold   0.536   0.236   0.219   0.071
-image into ``u_afuK``               setup  0.860   0.904   3.327   3.317
-image into ``u_afuK``               hold   0.510   0.481   0.115   0.127
-image out of ``u_afuK``             setup  3.639   3.035   4.345   4.128
-image out of ``u_afuK``             hold   0.717   0.521   0.250   0.134
-register into ``u_afuK``            setup  9.008   9.049   11.564  11.573
-register into ``u_afuK``            hold   1.884   1.854   0.324   0.319
-register out of ``u_afuK``          setup  9.620   9.136   11.775  11.578
-register out of ``u_afuK``          hold   1.622   1.399   0.232   0.124
-scan into ``u_afuK``                setup  2.594   2.737   3.983   3.999
+``u_afuK`` to ``u_afuK+1``          setup  4.307   4.358   6.712   6.725
+``u_afuK`` to ``u_afuK+1``          hold   1.020   1.008   0.358   0.354
+stream out of ``u_afu3``            setup  1.809   1.464   3.121   2.991
+stream out of ``u_afu3``            hold   0.535   0.197   0.219   0.053
+image into ``u_afuK``               setup  0.863   0.906   3.328   3.318
+image into ``u_afuK``               hold   0.507   0.478   0.114   0.125
+image out of ``u_afuK``             setup  3.638   3.081   4.345   4.147
+image out of ``u_afuK``             hold   0.717   0.485   0.250   0.118
+register into ``u_afuK``            setup  8.990   9.030   11.559  11.568
+register into ``u_afuK``            hold   1.852   1.825   0.314   0.310
+register out of ``u_afuK``          setup  9.636   9.213   11.781  11.612
+register out of ``u_afuK``          hold   1.638   1.366   0.236   0.108
+scan into ``u_afuK``                setup  2.593   2.735   3.983   3.998
 scan into ``u_afuK``                hold   0.504   0.496   0.151   0.166
-scan out of ``u_afuK``              setup  2.653   2.303   3.992   3.859
-scan out of ``u_afuK``              hold   0.616   0.284   0.235   0.074
-scan into ``u_afuK`` (bounded)      setup  0.073   6.039   2.959   5.496
-scan out of ``u_afuK`` (bounded)    setup  4.165   1.532   4.695   3.591
-reset into ``u_afuK`` (bounded)     setup  3.164   5.518   4.189   5.198
+scan out of ``u_afuK``              setup  2.653   2.321   3.992   3.866
+scan out of ``u_afuK``              hold   0.614   0.271   0.235   0.068
+scan into ``u_afuK`` (bounded)      setup  0.067   6.046   2.956   5.498
+scan out of ``u_afuK`` (bounded)    setup  4.186   1.556   4.701   3.599
+reset into ``u_afuK`` (bounded)     setup  3.157   5.515   4.187   5.200
 ==================================  =====  ======  ======  ======  ======
 
-Outside the bounded rows the views read from 0.60 ns pessimistic to
-0.14 ns optimistic against flat. In shift mode, timed flat only and now
-with ``scan_en`` as a tester input, the worst setup slack is 12.93 ns and
-the worst hold slack 0.442 ns (slow) and 0.141 ns (fast). The bounded
-crossing from ``scan_in[3]`` keeps 73 ps of setup flat at the slow corner;
+Outside the bounded rows the views read from 0.557 ns pessimistic to
+0.142 ns optimistic against flat. In shift mode, timed flat only and
+with ``scan_en`` as a tester input, the worst setup slack is 12.94 ns and
+the worst hold slack 0.441 ns (slow) and 0.140 ns (fast). The bounded
+crossing from ``scan_in[3]`` keeps 67 ps of setup flat at the slow corner;
 it is read only in test mode, where every flop runs on ``clk``.
 
 Three faults were found on the way and mended: without the derated checks,
