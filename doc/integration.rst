@@ -195,7 +195,7 @@ ring) has no share left.
 level            power at the workload           worst static drop   limit  run
 ===============  ==============================  ==================  =====  ====
 ``afu``          60.3 mW                         0.103%              2%     r09
-``afu_row``      241.7 mW (four macros, strip)   0.124% VDD,         1%     r07
+``afu_row``      241.7 mW (four macros, strip)   0.124% VDD,         1%     r09
                                                  0.125% VSS
 ===============  ==============================  ==================  =====  ====
 

@@ -143,8 +143,8 @@ feed points.
 ===========  =========  =============  ==========  =====  ====
 level        power      feed points    worst drop  limit  run
 ===========  =========  =============  ==========  =====  ====
-``afu``      60.3 mW    325 a net      0.103%      2%     r08
-``afu_row``  241.7 mW   130 and 129    0.125%      1%     r07
+``afu``      60.3 mW    325 a net      0.103%      2%     r09
+``afu_row``  241.7 mW   130 and 129    0.125%      1%     r09
 ===========  =========  =============  ==========  =====  ====
 
 Both figures are static drops at the typical corner on the workload of the
@@ -208,6 +208,12 @@ SIGNOFF PASS. The DRC group took 2 h 18 min: with 1,098
 cells of its own the row is under the 10,000 cells above which sign-off
 leaves the kit's extra rules out, so ``[decks] extra_rules`` has no effect
 here, and the latch-up rules run flat on one thread.
+
+Run r09 (commit fb4673c) built the row again on the views of the release
+layout and ran its sign-off whole, plain with ``--record`` and with
+``--release``: both say SIGNOFF PASS (setup +0.898 ns, hold +0.127 ns,
+0 DRC markers, 0.125% drop at 241.7 mW, coverage and mutants with the row's
+own bench alone).
 
 The antenna check cannot see into the macro's inputs, which is why the
 diodes stand beside them. Flat timing of the row, against the views:

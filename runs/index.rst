@@ -109,3 +109,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 0
      - 872,841
      - `r08 <r08_rebuild/README.rst>`_
+   * - r09
+     - fb4673c
+     - release build: GDS and views of afu, the row on them, plain and release sign-off of both levels
+     - +0.132 at sign-off
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 872,881
+     - `r09 <r09_release/README.rst>`_

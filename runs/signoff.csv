@@ -3,20 +3,20 @@ afu,align_cycles_per_two_lanes,305
 afu,bench_align_cycles,305
 afu,bench_dwell_cycles,26328
 afu,bench_lanes,2
-afu,cell_area_um2,872841
+afu,cell_area_um2,872881
 afu,core_area_um2,2.47867e+06
 afu,die_area_um2,2.52751e+06
 afu,dwell_cycles_per_two_lanes,26328
 afu,excepted_endpoints,2162
 afu,exceptions,12
-afu,hold_slack_ns,0.054388
+afu,hold_slack_ns,0.054691
 afu,max_delays_ns,33.333
 afu,period_ns,8.333
-afu,power_mw,60.2975
-afu,setup_slack_ns,0.132005
+afu,power_mw,60.3036
+afu,setup_slack_ns,0.13195
 afu,synth_cells,47497
 afu,timed_endpoints,29179
-afu,wire_length_um,2.90164e+06
+afu,wire_length_um,2.90173e+06
 afu_row,bench_align_cycles,305
 afu_row,bench_dwell_cycles,26328
 afu_row,bench_lanes,2
@@ -24,12 +24,12 @@ afu_row,cell_area_um2,8589.37
 afu_row,core_area_um2,1.04365e+07
 afu_row,die_area_um2,1.04789e+07
 afu_row,excepted_endpoints,72
-afu_row,exceptions,13
-afu_row,hold_slack_ns,0.074049
+afu_row,exceptions,12
+afu_row,hold_slack_ns,0.054885
 afu_row,max_delays_ns,33.333
 afu_row,period_ns,8.333
-afu_row,power_mw,241.673
-afu_row,setup_slack_ns,0.880454
+afu_row,power_mw,241.71
+afu_row,setup_slack_ns,0.898232
 afu_row,synth_cells,0
 afu_row,timed_endpoints,866
 afu_row,wire_length_um,68017.6

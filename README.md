@@ -9,55 +9,50 @@ spectrum for every range bin and streams the image out. The profile stream
 passes through unchanged, so the chip abuts four instances in a row
 (`afu_row`), one per tracked vessel.
 
-![afu routed](runs/r08_rebuild/afu_final_small.png)
+![afu routed](runs/r09_release/afu_final_small.png)
 
-Status: not signed off. The clean rebuild of both levels (run r08, layout
-of commit 40d8ec2) passes every check of `afu`'s sign-off but one:
-`signoff run signoff/afu.toml` says SIGNOFF FAIL on a single slew item, one
-SRAM data pin 1.5 ps over its limit (`signoff/pending`). Every own check
-passes on it except the SRAM clock lead on sign-off's parasitics, 4 ps short
-at one SRAM. The row was laid out on the views of that layout and its flat
-timing passes, but its whole sign-off run (about two and a half hours) was
-not made on them; its last SIGNOFF PASS (run r07) stands on the views of the
-earlier layout of run r06, which the rebuild replaces.
+Status: signed off. In the release build of run r09 (commit fb4673c, a
+clean clone on the cached stages of run r08) both levels say SIGNOFF PASS
+under `signoff run --release`, and every own check passes. See Release 1.0
+below.
 
-![afu_row routed](runs/r07_row/afu_row_final_small.png)
+![afu_row routed](runs/r09_release/afu_row_final_small.png)
 
 ## Targets and results
 
-Figures come from run r08, the clean rebuild of both levels, whose layout
-was built at commit 40d8ec2 (sign-off runs at the same commit). Figures of
-the row's own sign-off come from run r07 (commit c5df812), on views of an
-earlier layout of `afu`, until a whole run of the row on the r08 views is
-made.
+Figures come from run r09, the release build at commit fb4673c, whose layout
+of `afu` is that of the shift-hold stage of commit 8ded121 (unchanged in
+content since). Sign-off runs, views, the row's layout and every own check
+ran in a clean clone of fb4673c.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lanes | 1 or 2 | 2 | bench `test=workload` |
 | alignment time per profile (two lanes) | 560 cycles | 305 | bench `test=workload` |
 | dwell time after the last profile (two lanes) | 28,000 cycles | 26,328 | bench `test=workload` |
-| stream latency, identical in every instance | at most 3 cycles | 2 register stages on all 35 stream pins | `make check-layout`, r08 |
-| cells (planned size in the specification) | about 32,000 in the requirements | 44,497 logic cells synthesized (47,497 with buffers), 59,090 in the final layout without fillers (breakdown in the run record) | r08 |
-| outline (locked at RTL freeze) | die at most 2,527,511 um2 | 1,878.24 x 1,345.68 um (2,527,510 um2), the frozen outline | sign-off goals, r08 |
-| utilization at floorplan | 56% | 57.5% (5,562 tie cells, see the specification's Outline) | `make check-layout`, r08 |
-| utilization of the routed block | 75% at most (own limit) | 63.3% (fillers apart) | `make check-layout`, r08 |
-| aspect ratio (width over height) | 1.4 | 1.400 (core 1,862.88 x 1,330.56 um) | r08 |
-| scan chains | 8, balanced within one flop | 5 x 657 and 3 x 656 flops, every flop on a chain; shift simulation passes | `make check-scan-shift`, r08 |
-| insertion delay at every flop, slow corner | 2.1 to 2.7 ns | `clk` 2.396 to 2.663 ns, `reg_clk` 2.552 to 2.559 ns (sign-off's parasitics) | `make check-clock-tree-signoff`, r08 |
-| clock skew | 0.6 ns | 0.268 ns (`clk`), 0.007 ns (`reg_clk`) | `make check-clock-tree-signoff`, r08 |
-| SRAM clock lead (review finding R10) | 0.6 to 1.0 ns | 0.596 to 0.886 ns on sign-off's parasitics: `u_hist1` 4 ps short (pending); 0.620 to 0.861 ns on the flow's | `make check-clock-tree-signoff`, r08 |
-| setup WNS, slow corner | 0 ns | +0.132 ns | sign-off, r08 |
-| hold WNS | 0 ns | +0.054 ns (shift, fast, a capture path); functional +0.081 ns | sign-off, r08 |
-| routing | no violation | 0 violations; sign-off routing and antenna pass | r08 |
-| IR drop | 2% in `afu` | 0.103% at 60.3 mW | sign-off, r08 |
-| DRC, LVS | clean | LVS passes; 0 DRC markers (590 rules, extra rules left out above 10,000 cells, as at a release) | sign-off, r08 |
-| views against the macro | 3% | 650 arcs a corner within 3%: input checks and insertion within 0.1 ps, every output about 1.5% late (46 ps at `eo_i[8]`, slow) | `make check-views`, r08 |
-| row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.60 ns pessimistic to 0.14 ns optimistic; worst flat slack +0.073 ns (bounded `scan_in[3]` crossing); shift with `scan_en` free, hold +0.141 ns (fast) | `make check-flat-row`, r08 |
-| row: setup, hold, coverage, mutants, LVS (no DRC, IR, levels) | as above | setup +0.901 ns, hold +0.072 ns; lines 99.82%, branches 99.24%; mutants 28 of 30 and 19 of 20 with the row's own bench | `signoff run --only`, r08 (views before the last shift-hold change) |
-| row: whole sign-off | SIGNOFF PASS | SIGNOFF PASS (IR 0.125% at 241.7 mW, 0 DRC markers), on the r06 views | sign-off of `afu_row`, r07 |
-| line and branch coverage | 90% | `afu` 99.82% and 98.94% | sign-off, r08 |
-| mutants caught | 85% of 30, 70% of 20 in control | `afu` 29 of 30 and 20 of 20 | sign-off, r08 |
-| four-state simulation from power-up (R7) | no X on a control output | passes | `make check-four-state`, r08 and CI |
+| stream latency, identical in every instance | at most 3 cycles | 2 register stages on all 35 stream pins | `make check-layout`, r09 |
+| cells (planned size in the specification) | about 32,000 in the requirements | 44,497 logic cells synthesized (47,497 with buffers), 59,092 in the final layout without fillers (breakdown in the run records of r08 and r09) | r09 |
+| outline (locked at RTL freeze) | die at most 2,527,511 um2 | 1,878.24 x 1,345.68 um (2,527,510 um2), the frozen outline | sign-off goals, r09 |
+| utilization at floorplan | 56% | 57.5% (5,562 tie cells, see the specification's Outline) | `make check-layout`, r09 |
+| utilization of the routed block | 75% at most (own limit) | 63.3% (fillers apart) | `make check-layout`, r09 |
+| aspect ratio (width over height) | 1.4 | 1.400 (core 1,862.88 x 1,330.56 um) | r09 |
+| scan chains | 8, balanced within one flop | 5 x 657 and 3 x 656 flops, every flop on a chain; shift simulation passes | `make check-scan-shift`, r09 |
+| insertion delay at every flop, slow corner | 2.1 to 2.7 ns | `clk` 2.398 to 2.665 ns, `reg_clk` 2.562 to 2.569 ns (sign-off's parasitics) | `make check-clock-tree-signoff`, r09 |
+| clock skew | 0.6 ns | 0.267 ns (`clk`), 0.007 ns (`reg_clk`) | `make check-clock-tree-signoff`, r09 |
+| SRAM clock lead (review finding R10) | 0.6 to 1.0 ns | 0.689 to 0.874 ns on sign-off's parasitics | `make check-clock-tree-signoff`, r09 |
+| setup WNS, slow corner | 0 ns | +0.132 ns | sign-off, r09 |
+| hold WNS | 0 ns | +0.055 ns (shift, fast, a capture path); functional +0.091 ns | sign-off, r09 |
+| slew at the SRAM pins | the SRAMs' limits | worst 0.4816 ns of 0.5952 ns (slow) | sign-off, r09 |
+| routing | no violation | 0 violations; sign-off routing and antenna pass | r09 |
+| IR drop | 2% in `afu` | 0.103% at 60.3 mW | sign-off, r09 |
+| DRC, LVS | clean | LVS passes; 0 DRC markers (590 rules, extra rules left out above 10,000 cells, as at a release) | sign-off, r09 |
+| views against the macro | 3% | 650 arcs a corner within 3%: input checks and insertion within 0.1 ps, outputs within 8.1 ps (0.16%, slow) | `make check-views`, r09 |
+| row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.557 ns pessimistic to 0.142 ns optimistic; worst flat slack +0.067 ns (bounded `scan_in[3]` crossing); shift with `scan_en` free, hold +0.140 ns (fast) | `make check-flat-row`, r09 |
+| row: setup, hold | 0 ns | setup +0.898 ns (slow), hold +0.127 ns (fast) | sign-off of `afu_row`, r09 |
+| row: DRC, LVS, IR | clean, 1% | 0 DRC markers (862 rules), LVS passes, 0.125% at 241.7 mW | sign-off of `afu_row`, r09 |
+| line and branch coverage | 90% | `afu` 99.82% and 98.94%, `afu_row` 99.82% and 99.24% | sign-off, r09 |
+| mutants caught | 85% of 30, 70% of 20 in control | `afu` 29 of 30 and 20 of 20, `afu_row` 28 of 30 and 19 of 20 with its own bench | sign-off, r09 |
+| four-state simulation from power-up (R7) | no X on a control output | passes | `make check-four-state`, r09 and CI |
 
 ## What is closed and what is open
 
@@ -76,43 +71,48 @@ thread counts with the frozen outline; `scan_en` timed in scan shift as a
 tester input, so capture is timed too; the insertion window measured on
 sign-off's parasitics; a row bench that passes coverage and mutants alone
 (no extra bench); the pulse dropped while its job waits is now tested.
-Sign-off of `afu` on the rebuilt layout passes 29 groups, the release run
-on it catches all five faults (the release-only `scan_in_crossed` and
-`views_parasitics` included), and `make handoff` builds the hand-off folder.
+
+Closed in run r09: the slew of the SRAM pins, repaired on sign-off's
+parasitics in the shift-hold stage (worst 0.4816 ns of 0.5952 ns); the SRAM
+clock lead, now 0.689 to 0.874 ns at every SRAM; the views' output arcs,
+whose 1.5% lateness came from the writer's session (now within 0.2%); and
+the release: both levels pass plain and `--release` sign-off on one build.
 
 Open:
 
-- `afu`: one slew item, `u_env` `A_DIN[30]` at 0.5967 ns against 0.5952 ns
-  at the slow corner. The last stage's slew repair times with wire-load
-  models after the incremental routing starts, so it does not see it.
-- `afu`: the SRAM clock lead of `u_hist1`, 0.596 ns on sign-off's
-  parasitics against the planned 0.6 ns (hold at its inputs passes at
-  sign-off, +0.081 ns at worst).
-- `afu_row`: the whole sign-off run, plain and with `--release`, on the
-  views of run r08. The row's own bench now passes coverage and mutants
-  alone, so no extra bench is needed at a release.
-- The views' output arcs are about 1.5% late at every output (46 ps at the
-  slow corner), within the 3% limit; the cause is not found
-  (`doc/views.rst`, Results, says what was tried).
 - Bench gaps in `signoff/pending`: four surviving mutants that no port
   shows, and `LANES` = 1 not simulated.
 
 ## Release 1.0
 
-Release 1.0 is not made. It is the build of one commit from a clean clone
-on which both levels say SIGNOFF PASS under `signoff run --release`. The
-commands are:
+Release 1.0 is the build of run r09, commit fb4673c. A clean clone of that
+commit, with `build/` linked to the cache of run r08, ran every step of
+`make signoff` (the `afu` stages read back up to date from their content
+stamps; views, row layout and every own check ran again), then:
 
 ```
-make signoff SIGNOFF_FLAGS=--record
-make release
+make signoff-afu SIGNOFF_FLAGS=--record
+signoff run signoff/afu_row.toml -j 5 --record --out build/signoff/afu_row
+signoff run signoff/afu.toml -j 5 --release --out build/signoff/afu.release
+signoff run signoff/afu_row.toml -j 5 --release --out build/signoff/afu_row.release
 make handoff
 ```
 
-On the build of run r08, `afu` misses that by the one slew item above (its
-release run: 30 groups pass, every fault is caught, `electrical` fails),
-and the row's runs were not made. `make handoff` was run on that build, and gives the files
-listed under Hand-off below with their manifest.
+The last three sign-off runs went side by side at 5 jobs each, in place of
+`make release` (8 jobs, one after the other). The verdicts:
+
+```
+SIGNOFF PASS afu: 30 passed; not applicable: frozen, rebuilt, levels, record
+SIGNOFF PASS afu_row: 29 passed; not applicable: frozen, rebuilt, goals, faults, record
+SIGNOFF PASS afu: 31 passed; not applicable: frozen, rebuilt, levels          (--release)
+SIGNOFF PASS afu_row: 30 passed; not applicable: frozen, rebuilt, goals, faults   (--release)
+```
+
+The release run of `afu` caught all five faults. `make handoff` gave the 18
+files listed under Hand-off with `MANIFEST.tsv`, which names commit fb4673c
+with one uncommitted change, `runs/signoff.csv` as the plain runs renewed
+it (committed after). Commits after fb4673c change records and documents
+only.
 
 ## RTL freeze
 
