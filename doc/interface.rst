@@ -7,38 +7,38 @@ of one ``afu``. The function behind it is in the Palatka-AFU specification.
 Ports
 -----
 
-=====================  ===  =====  ==========  ===================================
-port                   dir  width  clock       function
-=====================  ===  =====  ==========  ===================================
-``clk``                in   1                  core clock, 120 MHz
-``rst_n``              in   1      async       core reset, active low
-``reg_clk``            in   1                  register-port clock, 40 MHz
-``reg_rst_n``          in   1      async       register-port reset, active low
-``wi_i``               in   16     ``clk``     profile sample, I (west edge)
-``wi_q``               in   16     ``clk``     profile sample, Q
-``wi_valid``           in   1      ``clk``     sample valid
-``wi_sop``             in   1      ``clk``     first sample of a profile
-``wi_eod``             in   1      ``clk``     last sample of a dwell
-``eo_i``               out  16     ``clk``     ``wi_i`` two cycles later (east edge)
-``eo_q``               out  16     ``clk``     ``wi_q`` two cycles later
-``eo_valid``           out  1      ``clk``     ``wi_valid`` two cycles later
-``eo_sop``             out  1      ``clk``     ``wi_sop`` two cycles later
-``eo_eod``             out  1      ``clk``     ``wi_eod`` two cycles later
-``res_data``           out  16     ``clk``     image magnitude
-``res_valid``          out  1      ``clk``     ``res_data`` is valid
-``res_ready``          in   1      ``clk``     the sink accepts ``res_data``
-``rp_req``             in   1      ``reg_clk`` register request
-``rp_write``           in   1      ``reg_clk`` 1 for a write
-``rp_addr``            in   8      ``reg_clk`` byte address of a 32-bit register
-``rp_wdata``           in   32     ``reg_clk`` write data
-``rp_ack``             out  1      ``reg_clk`` acknowledge
-``rp_rdata``           out  32     ``reg_clk`` read data, valid while ``rp_ack``
-``rp_done``            out  1      ``reg_clk`` STATUS.DONE, synchronized
-``test_mode``          in   1      static      test mode
-``scan_en``            in   1      ``clk``     scan shift enable
-``scan_in``            in   8      ``clk``     scan chain inputs
-``scan_out``           out  8      ``clk``     scan chain outputs
-=====================  ===  =====  ==========  ===================================
+=====================  ===  =====  ===========  ===================================
+port                   dir  width  clock        function
+=====================  ===  =====  ===========  ===================================
+``clk``                in   1                   core clock, 120 MHz
+``rst_n``              in   1      async        core reset, active low
+``reg_clk``            in   1                   register-port clock, 40 MHz
+``reg_rst_n``          in   1      async        register-port reset, active low
+``wi_i``               in   16     ``clk``      profile sample, I (west edge)
+``wi_q``               in   16     ``clk``      profile sample, Q
+``wi_valid``           in   1      ``clk``      sample valid
+``wi_sop``             in   1      ``clk``      first sample of a profile
+``wi_eod``             in   1      ``clk``      last sample of a dwell
+``eo_i``               out  16     ``clk``      ``wi_i`` two cycles later (east edge)
+``eo_q``               out  16     ``clk``      ``wi_q`` two cycles later
+``eo_valid``           out  1      ``clk``      ``wi_valid`` two cycles later
+``eo_sop``             out  1      ``clk``      ``wi_sop`` two cycles later
+``eo_eod``             out  1      ``clk``      ``wi_eod`` two cycles later
+``res_data``           out  16     ``clk``      image magnitude
+``res_valid``          out  1      ``clk``      ``res_data`` is valid
+``res_ready``          in   1      ``clk``      the sink accepts ``res_data``
+``rp_req``             in   1      ``reg_clk``  register request
+``rp_write``           in   1      ``reg_clk``  1 for a write
+``rp_addr``            in   8      ``reg_clk``  byte address of a 32-bit register
+``rp_wdata``           in   32     ``reg_clk``  write data
+``rp_ack``             out  1      ``reg_clk``  acknowledge
+``rp_rdata``           out  32     ``reg_clk``  read data, valid while ``rp_ack``
+``rp_done``            out  1      ``reg_clk``  STATUS.DONE, synchronized
+``test_mode``          in   1      static       test mode
+``scan_en``            in   1      ``clk``      scan shift enable
+``scan_in``            in   8      ``clk``      scan chain inputs
+``scan_out``           out  8      ``clk``      scan chain outputs
+=====================  ===  =====  ===========  ===================================
 
 The 35 ``wi_`` pins on the west edge and the 35 ``eo_`` pins on the east edge
 are on Metal3 at identical y and in the same order, so that the east pins of
