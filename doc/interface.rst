@@ -91,7 +91,8 @@ bits read as zero.
 =======  ============  ====  =====================================================
 address  name          type  fields
 =======  ============  ====  =====================================================
-0x00     ID            RO    [31:16] 0x4146, [15:8] version 1, [7:0] LANES
+0x00     ID            RO    [31:16] 0x4146, [15:8] version (1 in release 1.0, 2
+                             in release 1.1), [7:0] LANES
 0x04     CTRL          W     [0] ARM: 1 arms the block. [1] CLEAR_DONE: 1 clears
                              DONE. Writing 0 has no effect. Reads as zero.
 0x08     GATE          RW    [11:0] gate start G, reset 0
@@ -100,6 +101,8 @@ address  name          type  fields
 0x14     ALIGN_CYCLES  RO    [15:0] longest alignment time of the current or last
                              dwell, in ``clk`` cycles
 0x18     PRESENT       RO    [31:0] bit p is set when pulse p was captured
+0x1C     SKIPPED       RO    [7:0] profiles lost before the current or last
+                             dwell, saturating at 255, reset 0 (release 1.1)
 0x20     SHIFT0        RO    byte j: shift of pulse j, signed (-8 to +8)
 0x24     SHIFT1        RO    pulses 4 to 7
 ...      ...                 ...
@@ -114,6 +117,10 @@ SHIFTn holds the shifts of pulses 4n to 4n + 3, pulse 4n in bits [7:0]. An
 absent pulse reads 0. RP_STATUS lives in the front end and is reset by
 ``reg_rst_n``. Every other register lives in the core and is reset by
 ``rst_n``.
+
+Release 1.1 adds SKIPPED and reads version 2 in ID. Release 1.0 reads
+version 1 and has no SKIPPED, so 0x1C reads zero there like any unlisted
+address. Software tells the two apart by the version.
 
 STATUS:
 
@@ -140,6 +147,47 @@ SHORT, OVERRUN, PULSES, EXTRA, ALIGN_CYCLES, PRESENT and the shifts are
 cleared when a dwell's capture starts. ARM during capture drops the profile
 being captured (it is not present and has no shift), while the alignment
 jobs already in flight still record their shifts and ALIGN_CYCLES.
+
+Skipped profiles
+~~~~~~~~~~~~~~~~
+
+In release 1.1 the core keeps a running count of the profiles that pass
+through without being captured or counted in EXTRA. Every valid ``wi_sop``
+adds one to it unless it gets a pulse number or EXTRA counts it, and the
+count stops at 255. A ``wi_sop`` gets a pulse number when it starts a
+capture (pulse 0) or opens the next pulse of the capture in progress. When
+a capture starts, the running count is copied into SKIPPED and cleared,
+and the ``wi_sop`` that starts it is not counted. SKIPPED therefore holds
+the profiles lost between the start of the previous capture (or the core
+reset) and the start of the current or last one, and keeps that value
+during the whole dwell and after it.
+
+EXTRA counts a valid ``wi_sop`` in any state when all of these hold:
+
+- EXTRA is below 255.
+- An earlier ``wi_sop`` opened pulse 31 and did not carry ``wi_eod``.
+- No ``wi_eod`` has come since, before this cycle. A ``wi_sop`` that
+  carries ``wi_eod`` is still counted.
+- No ARM has reached the capture unit during capture or alignment since,
+  before this cycle.
+
+A dwell that reaches pulse 31 without ``wi_eod`` thus goes on counting in
+EXTRA while it is aligned and processed, and after DONE, until the next
+``wi_eod``. Those profiles are not counted in SKIPPED.
+
+The host can check SKIPPED from its own counts. With S the number of valid
+``wi_sop`` from one capture start (inclusive) to the next (exclusive), and
+PULSES and EXTRA as they read just before the next start, that start
+copies min(255, S - PULSES - EXTRA). Neither PULSES nor EXTRA changes
+after the ``wi_eod`` that precedes a start, so the host can read them
+between the two. For the first start after the core reset, S counts from
+the reset, and PULSES and EXTRA are 0.
+
+As an example, take dwells of 64 profiles, 560 cycles apart, with ARM
+written during each processing. Pulses 0 to 31 are captured, profiles 32 to
+63 are counted in EXTRA, and the next dwell passes while the block
+processes and then waits armed for its end. Every other dwell is captured,
+and from the second capture on SKIPPED reads 64.
 
 Where requests meet
 -------------------
@@ -179,8 +227,64 @@ dwell done and CLEAR_DONE in one cycle   DONE stays set
 ``res_ready`` low during read-out        the read-out waits; processing of
                                          the next dwell cannot start earlier
 profiles of a later dwell during          pass through, not captured, not
-processing                               counted in EXTRA
+processing                               counted in EXTRA; counted for
+                                         SKIPPED in release 1.1
 =======================================  =====================================
+
+In release 1.1 the running count and SKIPPED meet other events as follows.
+In every state, a ``wi_sop`` that EXTRA counts is not counted for SKIPPED.
+
+=======================================  =====================================
+case                                     outcome
+=======================================  =====================================
+``wi_sop`` that starts a capture         not counted; SKIPPED takes the
+                                         running count as it stood before
+                                         this ``wi_sop``, and the running
+                                         count restarts from 0
+``wi_sop`` at a running count of 255     the count stays at 255
+SKIPPED read in the cycle of the copy    the value before the copy, which is
+                                         made in the ``clk`` cycle in which
+                                         a capture starts; a read in any
+                                         later cycle returns the new value
+``wi_sop`` in the cycle of an ARM        by the state of the capture unit
+                                         when the ARM reaches it, as in the
+                                         table below
+core reset (``rst_n``)                   the running count and SKIPPED are
+                                         cleared; around the reset a
+                                         ``wi_sop`` reaches the count
+                                         exactly when the stream passes it
+                                         to ``eo_sop``
+register-port reset (``reg_rst_n``)      the running count and SKIPPED keep
+                                         their values and go on counting
+=======================================  =====================================
+
+ARM reaches the capture unit in the ``clk`` cycle after the core executes
+the write to CTRL. The capture unit is then in one of six states, which the
+host sees through STATUS. A ``wi_sop`` in that cycle is treated as follows.
+
+=======  =======================  ============================================
+state    STATUS                   the ``wi_sop``
+=======  =======================  ============================================
+IDLE     ARMED, CAPTURE and       is counted. It cannot start a capture even
+         PROCESS low              at a dwell boundary. Unless it carries
+                                  ``wi_eod`` it clears the boundary flag, so
+                                  the capture waits for the next ``wi_eod``.
+ARMED    ARMED                    starts the capture at a dwell boundary and
+                                  is then not counted, else is counted. The
+                                  ARM has no effect.
+CAPTURE  CAPTURE, pulses being    gets no pulse number and is counted, and
+         captured                 the dwell is discarded. Once pulse 31 has
+                                  been opened, EXTRA counts it instead.
+ALIGN    CAPTURE, capture over,   is counted, and the dwell is discarded.
+         jobs in flight           When the dwell reached pulse 31 without
+                                  ``wi_eod``, EXTRA counts it instead.
+ABORT    CAPTURE, after an ARM    is counted. The ARM has no further effect.
+         during capture or
+         alignment
+PROCESS  PROCESS                  is counted. When the dwell reached pulse 31
+                                  without ``wi_eod``, EXTRA counts it
+                                  instead. The ARM is held (ARM_HELD).
+=======  =======================  ============================================
 
 Resets
 ------

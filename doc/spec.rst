@@ -142,6 +142,21 @@ is a pulse that overran (see below). Every absent pulse reads as zero in
 the first autofocus pass, so a short dwell is processed with zero pulses,
 whatever the banks held before.
 
+Skipped profiles
+~~~~~~~~~~~~~~~~
+
+Release 1.1 counts the profiles that pass through uncaptured between two
+dwells, so that the host knows how much of the scene it lost. A valid
+``wi_sop`` is counted when it gets no pulse number (it neither starts a
+capture nor opens a pulse of one) and EXTRA does not count it. The running
+count saturates at 255. When a capture starts, the count is copied into
+the register SKIPPED and cleared, and the ``wi_sop`` that starts it is not
+counted. The count and its copy are 16 flops in ``afu_capture`` on the
+ungated ``clk``, cleared by the core reset. Release 1.1 reads version 2 in
+ID, and release 1.0 reads version 1 and has no count. The interface
+document gives the exact rule for EXTRA and the cases in which a
+``wi_sop`` meets an ARM or a reset.
+
 History banks
 ~~~~~~~~~~~~~
 
