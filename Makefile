@@ -234,38 +234,43 @@ layout-image:
 	klayout -zz -r flow/scripts/placed_image.py
 	convert $(LAYOUT_BUILD)/afu_final.png -resize 640x $(LAYOUT_BUILD)/afu_final_small.png
 
-# SIGN-OFF OF BOTH LEVELS
-# Both levels are built to GDS and every check runs, own scripts included. A failed step does not
-# stop the next one, and the target fails at the end if any did. A SIGNOFF OPEN verdict (every miss
-# on the pending list) counts as passed here; only SIGNOFF PASS signs a level off. Once the views
-# are written, the sign-off run of afu (6 jobs) goes on beside the row's flow (8 threads); the
-# row's sign-off waits for it, since its level check reads that run.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_STEPS = final check-clock-tree-final check-layout check-scan-shift check-four-state views check-views \
-                check-clock-tree-signoff
+# SIGN-OFF OF EVERY LEVEL
+# Release 1.0's layout of afu is built and checked, the ECO adds release 1.1's count to it, and both
+# are signed off, then the row on release 1.1's views. Every check runs, own scripts included. A
+# failed step does not stop the next one, and the target fails at the end if any did. A SIGNOFF OPEN
+# verdict (every miss on the pending list) counts as passed here; only SIGNOFF PASS signs a level
+# off. Once the views are written, the sign-off runs of afu and of the ECO (5 jobs each) go on beside
+# the row's flow (4 threads); the row's sign-off waits for them, since its level check reads the
+# ECO's run. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_STEPS = final check-clock-tree-final check-layout check-scan-shift check-four-state \
+                skipped check-clock-tree-eco check-layout-eco check-scan-shift-eco check-four-state-eco \
+                views check-views check-clock-tree-signoff check-clock-tree-signoff-eco
 SIGNOFF_ROW_STEPS = signoff-row check-flat-row
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-afu signoff-row
+.PHONY: signoff signoff-afu signoff-eco signoff-row
 
 SIGNOFF_AFU_JOBS = $(SIGNOFF_JOBS)
 signoff-afu:
 	signoff run signoff/afu.toml -j $(SIGNOFF_AFU_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/afu
 
-signoff-row:
+signoff-eco: eco-source
+	signoff run signoff/afu_eco.toml -j $(SIGNOFF_AFU_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/afu_eco
+
+signoff-row: eco-source
 	signoff run signoff/afu_row.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/afu_row
 
 # The release bars, on the build that make signoff left: nothing may be open, extra benches do not
-# count, and the faults marked for a release are judged. The row's run reads the macro's.
-.PHONY: release release-afu release-row
+# count, and the faults marked for a release are judged. The row's run reads the ECO's.
+.PHONY: release release-eco release-row
 
-release-afu:
-	signoff run signoff/afu.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/afu.release
+release-eco: eco-source
+	signoff run signoff/afu_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/afu_eco.release
 
-release-row:
+release-row: eco-source
 	signoff run signoff/afu_row.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/afu_row.release
 
 release:
-	$(MAKE) --no-print-directory release-afu
+	$(MAKE) --no-print-directory release-eco
 	$(MAKE) --no-print-directory release-row
 
 signoff:
@@ -274,10 +279,12 @@ signoff:
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "make signoff: signoff-afu, beside row-final"; \
-	$(MAKE) --no-print-directory signoff-afu SIGNOFF_AFU_JOBS=6 & afu=$$!; \
+	echo "make signoff: signoff-afu and signoff-eco, beside row-final"; \
+	$(MAKE) --no-print-directory signoff-afu SIGNOFF_AFU_JOBS=5 & afu=$$!; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_AFU_JOBS=5 & eco=$$!; \
 	$(MAKE) --no-print-directory row-final || failed="$$failed row-final"; \
 	wait $$afu || failed="$$failed signoff-afu"; \
+	wait $$eco || failed="$$failed signoff-eco"; \
 	for step in $(SIGNOFF_ROW_STEPS); do \
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -305,7 +312,7 @@ check-model:
 
 # SIGN-OFF ON EVERY LANDING
 # Each signoff run empties its --out folder, so every one has its own.
-.PHONY: ci ci-flow lock function-afu function-row early-afu early-row faults-afu
+.PHONY: ci ci-flow lock function-afu function-eco function-row early-afu early-row faults-afu
 
 lock:
 	signoff lock
@@ -313,7 +320,10 @@ lock:
 function-afu:
 	signoff run signoff/afu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/afu.function
 
-function-row:
+function-eco: eco-source
+	signoff run signoff/afu_eco.toml --only lock,design,bench,mutants -j 4 --out build/signoff/afu_eco.function
+
+function-row: eco-source
 	signoff run signoff/afu_row.toml --only lock,design,bench,mutants -j 3 --out build/signoff/afu_row.function
 
 early-afu: place
@@ -325,11 +335,17 @@ faults-afu: place
 early-row: row-synth
 	signoff run signoff/afu_row.toml --early build/afu_row/synth.v --out build/signoff/afu_row.early
 
-# The function checks and the flow run side by side: 4 + 3 + 8 threads.
-ci: check-model lock check-four-state
+# The function checks and the flow run side by side: 4 + 3 + 8 threads. The frozen bench of release
+# 1.0 and the patched bench of release 1.1 share one slot.
+ci: check-model lock check-four-state eco-source check-model-eco check-four-state-eco
 	$(MAKE) --no-print-directory $(CI_COVERAGE)
-	$(MAKE) --no-print-directory -j3 --output-sync=target function-afu function-row ci-flow
+	$(MAKE) --no-print-directory -j3 --output-sync=target function-releases function-row ci-flow
 	@echo "ci: every step passed"
+
+.PHONY: function-releases
+function-releases:
+	$(MAKE) --no-print-directory function-afu
+	$(MAKE) --no-print-directory function-eco
 
 # The ORFS makefile is not safe to run in parallel, so the flow goes one job at a time.
 ci-flow:

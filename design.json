@@ -1,25 +1,25 @@
 {
   "top": "afu_row",
   "files": [
-    "rtl/afu_clock_gate.v",
-    "rtl/afu_clock_mux.v",
-    "rtl/afu_sync.v",
-    "rtl/afu_reset_sync.v",
-    "rtl/afu_sram_512x64.v",
-    "rtl/afu_sram_256x32.v",
-    "rtl/afu_bank_if.v",
-    "rtl/afu_stream.v",
-    "rtl/afu_capture.v",
-    "rtl/afu_align_reader.v",
-    "rtl/afu_correlator.v",
-    "rtl/afu_align.v",
-    "rtl/afu_lane.v",
-    "rtl/afu_cordic.v",
-    "rtl/afu_image_out.v",
-    "rtl/afu_focus.v",
-    "rtl/afu_regs.v",
-    "rtl/afu_rp_sync.v",
-    "rtl/afu.v",
+    "build/eco/src/rtl/afu_clock_gate.v",
+    "build/eco/src/rtl/afu_clock_mux.v",
+    "build/eco/src/rtl/afu_sync.v",
+    "build/eco/src/rtl/afu_reset_sync.v",
+    "build/eco/src/rtl/afu_sram_512x64.v",
+    "build/eco/src/rtl/afu_sram_256x32.v",
+    "build/eco/src/rtl/afu_bank_if.v",
+    "build/eco/src/rtl/afu_stream.v",
+    "build/eco/src/rtl/afu_capture.v",
+    "build/eco/src/rtl/afu_align_reader.v",
+    "build/eco/src/rtl/afu_correlator.v",
+    "build/eco/src/rtl/afu_align.v",
+    "build/eco/src/rtl/afu_lane.v",
+    "build/eco/src/rtl/afu_cordic.v",
+    "build/eco/src/rtl/afu_image_out.v",
+    "build/eco/src/rtl/afu_focus.v",
+    "build/eco/src/rtl/afu_regs.v",
+    "build/eco/src/rtl/afu_rp_sync.v",
+    "build/eco/src/rtl/afu.v",
     "rtl/afu_row.v"
   ],
   "inc": [],
@@ -50,10 +50,10 @@
   "bench": {
     "top": "afu_tb",
     "files": [
-      "tb/afu_tb.sv"
+      "build/eco/src/tb/afu_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/src/tb"
     ],
     "data": [
       "tests/cases"

@@ -2,11 +2,13 @@
 VIEWS ?= build/afu_views
 VIEWS_WORK = $(VIEWS)/work
 
-# The views come from the layout that sign-off judges, as signoff/afu.toml names it. No view
-# depends on that layout's GDS, whose rule would start the flow.
+# The views of release 1.1 come from the layout that sign-off judges for the ECO, as
+# signoff/afu_eco.toml names it. No view depends on that layout's GDS, whose rule would start the
+# flow.
+VIEWS_CONFIG = signoff/afu_eco.toml
 ifndef VIEWS_DB
-VIEWS_LAYOUT := $(shell sed -n 's/^layout *= *"\(.*\)"/\1/p' signoff/afu.toml)
-VIEWS_DB := $(subst $$layout,$(VIEWS_LAYOUT),$(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/afu.toml))
+VIEWS_LAYOUT := $(shell sed -n 's/^layout *= *"\(.*\)"/\1/p' $(VIEWS_CONFIG))
+VIEWS_DB := $(subst $$layout,$(VIEWS_LAYOUT),$(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' $(VIEWS_CONFIG)))
 endif
 VIEWS_RESULTS = $(patsubst %/,%,$(dir $(VIEWS_DB)))
 VIEWS_NETLIST = $(VIEWS)/afu.v
@@ -29,11 +31,11 @@ views_spef = $(VIEWS_PARASITICS)/$(VIEWS_CELLS_$(1)).spef
 # The kit's extraction rules are nominal only. Sign-off extracts once and scales the capacitance
 # for its slow and fast corners, and the views take its files, so that they time the macro as
 # sign-off does. A run of its own writes them unless VIEWS_PARASITICS names another run's.
-VIEWS_SIGNOFF = build/signoff/afu.views
+VIEWS_SIGNOFF = build/signoff/afu_eco.views
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
 
 $(foreach corner,slow typ fast,$(VIEWS_SIGNOFF)/parasitics/$(VIEWS_CELLS_$(corner)).spef) &: $(VIEWS_DB)
-	signoff run signoff/afu.toml --only parasitics -j 4 --out $(VIEWS_SIGNOFF)
+	signoff run $(VIEWS_CONFIG) --only parasitics -j 4 --out $(VIEWS_SIGNOFF)
 
 # VIEWS
 .PHONY: views
@@ -88,7 +90,7 @@ $(VIEWS)/afu.v: $(VIEWS_DB) flow/views/write_netlist.tcl
 	mkdir -p $(VIEWS)
 	NETLIST_DB=$(VIEWS_DB) NETLIST_OUT=$@ openroad -exit -no_init flow/views/write_netlist.tcl
 
-$(VIEWS)/afu_scan_chains.tsv: build/afu/scan_chains.tsv
+$(VIEWS)/afu_scan_chains.tsv: $(VIEWS_RESULTS)/scan_chains.tsv
 	mkdir -p $(VIEWS)
 	cp $< $@
 

@@ -1,0 +1,53 @@
+include = ["signoff/afu.limits.toml", "signoff/afu_block.toml"]
+design = "designs/afu_eco.json"
+
+# Release 1.1: the skipped-profile count, added by the ECO stage (flow/scripts/skipped_eco.tcl) to
+# the routed database of release 1.0. The RTL and the bench are the patched copies that make
+# eco-source writes. The layout is the variant of the ECO's last round.
+[vars]
+layout = "skipped"
+
+[files]
+synth = "build/afu_skipped_synth/results/ihp-sg13g2/afu/base/1_2_yosys.v"
+odb = "build/afu_layout/results/ihp-sg13g2/afu/$layout/6_final.odb"
+gds = "build/afu_layout/results/ihp-sg13g2/afu/$layout/6_final.gds"
+
+[frozen]
+start = "build/afu_layout/results/ihp-sg13g2/afu/skipped/5_skipped_start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the count is added to release 1.0's routed database without moving or removing a cell; the start is that database before fill"
+
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# OWN CHECKS SEEN TO FAIL
+# The ECO's netlist and scan chain description exist only after a whole run, so these faults are
+# judged in release runs.
+[[fault]]
+name = "eco_scan_in_crossed"
+patch = "tests/faults/scan_in_swap.patch"
+command = "make check-scan-shift-eco"
+says = "SCAN SHIFT FAIL"
+needs = ["build/afu_layout/results/ihp-sg13g2/afu/$layout/6_final.v",
+         "build/afu_layout/results/ihp-sg13g2/afu/skipped/scan_chains.tsv"]
+release = true
+
+[[fault]]
+name = "eco_views_parasitics"
+patch = "tests/faults/views_parasitics.patch"
+build = "rm -f build/afu_views/afu_fast.lib && make build/afu_views/afu_fast.lib"
+command = "make check-views"
+says = "VIEWS CHECK FAILED"
+needs = ["build/afu_layout/results/ihp-sg13g2/afu/$layout/6_final.odb", "build/afu_layout/results/ihp-sg13g2/afu/$layout/6_final.v",
+         "build/signoff/afu_eco.views/parasitics/slow_1p08V_125C.spef", "build/signoff/afu_eco.views/parasitics/typ_1p20V_25C.spef",
+         "build/signoff/afu_eco.views/parasitics/fast_1p32V_m40C.spef"]
+release = true
