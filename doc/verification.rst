@@ -249,3 +249,165 @@ What is not verified
   ``afu_focus``, ``afu_correlator`` and ``afu_lane`` are not simulated.
 - Gate-level simulation and the scan shift simulation are not part of these
   runs.
+
+Release 1.1
+-----------
+
+Release 1.1 adds SKIPPED at 0x1C and reads version 2 in ID. The frozen
+testbench stays as it is, and ``eco/tb.patch`` turns it into the release 1.1
+testbench (``tb/afu_tb.sv`` and ``tb/afu_row_runs.svh``). It needs no new
+case: the dwells of 64 profiles are the workload's 32 profiles sent twice, and
+the other new runs use single_sample and ties.
+
+Reference
+~~~~~~~~~
+
+The testbench keeps a reference of the count in every run, from what it
+drives and reads:
+
+- It counts every valid ``wi_sop`` that it drives.
+- The first ``wi_sop`` of a dwell that it pushes for capture is marked as a
+  capture start. ARM is always written well ahead of that boundary, so the
+  schedule decides which ``wi_sop`` starts the capture.
+- At a capture start the reference becomes the count since the previous
+  start, less the PULSES and EXTRA of that dwell, saturated at 255. PULSES
+  and EXTRA are read from STATUS once the dwell can number no more profiles.
+  A capture start without such a read fails the run.
+- The core reset restarts the count and sets the reference to zero. A
+  ``wi_sop`` driven in the first eight cycles after ``rst_n`` rises (fourteen
+  in the row) widens the reference to a range, because the release
+  synchronizers decide whether the block sees it.
+
+SKIPPED is compared with the reference after every capture start in every
+run, together with the other case registers at the end of each dwell and at
+the places below. It must read zero wherever the testbench checks registers
+after a core reset, and [31:8] must read zero in every comparison. The ID check
+expects version 2.
+
+Runs
+~~~~
+
+The nine runs keep their names and gain these checks:
+
+=================  ==============================================================
+run                added for release 1.1
+=================  ==============================================================
+every run          SKIPPED after each dwell, ID version 2
+``long_dwell``     SKIPPED after ARM in the gate of pulse 1 and after each ARM
+                   while a pulse waits for the correlator
+``control``        0x1C in the register map after reset, SKIPPED zero in test mode
+``reset_port``     three lost profiles, then a register-port reset before the
+                   dwell; SKIPPED at its start and after the reset sweeps
+``reset_core``     SKIPPED after the sweeps in traffic, after a core reset in
+                   capture, and after a core reset in read-out that cleared a
+                   running count, with two lost dwells before the next capture
+``reset_both``     SKIPPED at the start of each dwell after both resets from a
+                   random state, and two lost dwells before the last dwell
+=================  ==============================================================
+
+Three runs are new, so the macro's bench has twelve:
+
+====================  ===========================================================
+run                   what it checks
+====================  ===========================================================
+``skipped_waiting``   the workload's profiles as dwells of 64, 560 cycles apart,
+                      with ARM written while the first is processed; the block
+                      waits armed through the whole second dwell, and the third
+                      reads SKIPPED 64; every address read while SKIPPED is 64
+``skipped_arm``       four trials in which ARM reaches the capture unit on
+                      ``wi_sop`` 5, 11, 17 and 23 of a burst of one-sample
+                      profiles (PULSES gives the place); each trial's dwell reads
+                      the loss of the trial before, that ``wi_sop`` included
+``skipped_limits``    300 lost profiles read 255; 40 profiles right behind a
+                      dwell of one sample are counted during its alignment and
+                      processing; a dwell without ``wi_eod`` runs 262 profiles
+                      past pulse 31, EXTRA stops at 255 and the last 7 are lost
+====================  ===========================================================
+
+The row's bench already has twelve runs, so it takes none of the new ones. Its
+macro runs carry the checks above. ``row_registers`` and ``row_stream`` read
+SKIPPED zero after each reset (instances 1 and 3, which capture in
+``row_stream``, only after core resets), and ``row_workload`` compares SKIPPED
+in every instance after each dwell.
+
+Results
+~~~~~~~
+
+Each run was timed alone, built by ``tb/Makefile`` (Verilator at four
+threads), on the frozen RTL with ``eco/rtl.patch`` applied. The frozen
+testbench's nine runs took 3.0 s on the frozen RTL in the same way.
+
+===================  ========  ======================  ===========================
+run                  time (s)  frozen RTL              RTL with ``eco/rtl.patch``
+===================  ========  ======================  ===========================
+``workload``         0.21      fails (2)               passes
+``full_scale``       0.51      fails (3)               passes
+``profiles``         0.97      fails (7)               passes
+``long_dwell``       0.25      fails (3)               passes
+``control``          0.29      fails (2)               passes
+``stream``           0.53      fails (3)               passes
+``reset_port``       0.19      fails (3)               passes
+``reset_core``       0.45      fails (3)               passes
+``reset_both``       0.29      fails (3)               passes
+``skipped_waiting``  0.46      fails (6)               passes
+``skipped_arm``      0.16      fails (7)               passes
+``skipped_limits``   0.44      fails (6)               passes
+total                4.8
+===================  ========  ======================  ===========================
+
+On the frozen RTL every run fails at ID (version 1) and wherever SKIPPED
+should read above zero, since 0x1C reads zero there. The row's twelve runs
+pass on the patched RTL and fail on the frozen one in the same way.
+
+The sign-off check of release 1.1 (``--only bench,coverage,mutants -j 4``)
+passed, with the three new runs added to the run list of the release 1.1
+design file:
+
+====================  ================================================
+figure                value
+====================  ================================================
+``rtl_simulation_s``  4.97 s for the twelve runs
+lines                 99.82%
+branches              98.95%
+mutants               29 of 30 over all modules, 20 of 20 in control
+====================  ================================================
+
+Its one survivor is the fix-up read of a word outside the pulse in
+``afu_align``, which release 1.0 lists as well. No mutant of that draw lies in
+the new count or its read path, so we also changed the patched RTL by hand,
+in the build folder only, and ran the twelve runs on each change, those
+without their reset also from a start of all ones. Each change was caught:
+
+=====================================================  ===============================
+change                                                 failing runs
+=====================================================  ===============================
+the ``wi_sop`` that meets ARM in capture not counted   ``skipped_arm``
+counted outside the CAPTURE state, running count       all twelve
+read as SKIPPED
+running count read instead of its copy                 all twelve
+running count not cleared at a capture start           eight runs
+every ``wi_sop`` counted, pulse numbers ignored        eight runs
+every cycle counted                                    all twelve
+an increment of three                                  all twelve
+no saturation, or saturation at 127 or 254             ``skipped_limits``
+EXTRA's limit of 255 ignored                           ``skipped_limits``
+running count without its reset                        ``reset_core``, ``reset_both``,
+                                                       and eleven runs from all ones
+SKIPPED without its reset                              ``reset_both``, and ``control``
+                                                       and ``reset_core`` from all ones
+SKIPPED decoded at 0x9C or 0x3C                        all twelve
+bit 8 of the SKIPPED read set                          all twelve
+version 3 in ID                                        all twelve
+=====================================================  ===============================
+
+Not verified for release 1.1:
+
+- Only the default draw of mutants was run.
+- Gate-level runs on the netlist of the ECO have not been run.
+- In the macro's runs at the default seed the reference was never wider than
+  one value, so no run checks in which cycle after the release of ``rst_n``
+  the count starts.
+- ARM on a ``wi_sop`` is tried in CAPTURE alone. ARM in the cycle of a capture
+  start, and ARM in alignment on a ``wi_sop``, are not tried.
+- Every dwell without ``wi_eod`` gets one before DONE, so EXTRA counting on
+  after DONE is not tried.
