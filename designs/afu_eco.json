@@ -65,7 +65,10 @@
       "+test=stream",
       "+test=reset_port",
       "+test=reset_core",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=skipped_waiting",
+      "+test=skipped_arm",
+      "+test=skipped_limits"
     ]
   },
   "spec": "doc/spec.rst",

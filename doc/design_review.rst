@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part
 in it, working concrete cases through it. A second reading of the plan
-against the requirements added cases C1 to C4. Each row gives the failing
+against the requirements added cases C1 to C4, and the plan of release 1.1
+(the skipped-profile count, made as an ECO) was reviewed the same way, which
+gave E1 to E3. Each row gives the failing
 case, its severity, the fix now in the specification, and the testbench run
 (``+test=NAME``) or flow run that covers it. A run that does not exist yet
 says so.
@@ -146,3 +148,34 @@ says so.
      - DONE stays set until CLEAR_DONE; no arm changes it; STATUS.DWELLS
        counts completions.
      - ``test=control``: DONE, CLEAR_DONE and DWELLS around a held arm.
+   * - E1
+     - With 64-profile dwells 560 cycles apart and ARM during processing, the
+       block waits armed for the next boundary while more profiles pass and
+       are counted, and the next capture start clears the count, so the host
+       reads 0 during that dwell and never sees the lost profiles.
+     - high
+     - A running count is copied into SKIPPED when a capture starts and then
+       cleared, so SKIPPED reads the profiles lost before the current or last
+       dwell (16 flops, two a scan chain).
+     - ``test=skipped_waiting`` of the release 1.1 bench: dwells of 64
+       profiles with ARM during processing, SKIPPED checked in the next dwell.
+   * - E2
+     - Each of the eight chains becomes two flops longer in every instance,
+       so release 1.0's scan chain description and patterns shift every
+       expected bit by two places, and the chip's DRC, LVS and ID check see
+       new data.
+     - medium
+     - The ECO writes a new scan chain description and netlist with the
+       views, and the integration notes list what the chip must take again.
+     - ``make check-scan-shift-eco`` on the ECO's netlist with the new
+       description, and the row's sign-off on the release 1.1 views.
+   * - E3
+     - ARM reaches the capture unit in the cycle of a ``wi_sop`` during
+       capture. The profile gets no pulse number and is not captured, and a
+       count by the CAPTURE state misses it; that rule also counts during
+       ALIGN and ABORT, so it cannot be described by what the host sees.
+     - low
+     - The count takes every valid ``wi_sop`` that gets no pulse number and
+       is not counted in EXTRA, and the interface describes it so.
+     - ``test=skipped_arm`` of the release 1.1 bench: ARM on a ``wi_sop``
+       during capture, SKIPPED checked in the following dwell.

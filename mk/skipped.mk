@@ -16,8 +16,8 @@ SKIPPED_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 SKIPPED_REGISTERS = 'u_capture\.skip_count\[\d\]\$$.*' 'u_capture\.skipped\[\d\]\$$.*'
 SKIPPED_SIGNALS = u_regs.req u_regs.front_run u_regs.ack $(foreach bit,0 1 2 3 4 5 6 7,'u_regs.hold_addr[$(bit)]')
 
-INPUTS_skipped_synth = $(ECO_DESIGN) $(SETTINGS)\#DESIGN $(SETTINGS)\#LIBRARIES $(SETTINGS)\#SYNTHESIS \
-                       eco/rtl.patch $(addprefix rtl/,$(notdir $(AFU_RTL)))
+# The stages follow the content of the patched RTL, which make eco-source writes first.
+INPUTS_skipped_synth = $(SKIPPED_RTL) $(SETTINGS)\#DESIGN $(SETTINGS)\#LIBRARIES $(SETTINGS)\#SYNTHESIS
 INPUTS_skipped = $(INPUTS_skipped_synth) flow/scripts/eco_cones.py flow/scripts/skipped_eco.tcl \
                  flow/scripts/eco_common.tcl mk/skipped.mk
 

@@ -51,3 +51,25 @@ needs = ["build/afu_layout/results/ihp-sg13g2/afu/$layout/6_final.odb", "build/a
          "build/signoff/afu_eco.views/parasitics/slow_1p08V_125C.spef", "build/signoff/afu_eco.views/parasitics/typ_1p20V_25C.spef",
          "build/signoff/afu_eco.views/parasitics/fast_1p32V_m40C.spef"]
 release = true
+
+# The mutant draw puts no mutant in the new logic, so these breaks of it are planted in the patched
+# copy of the RTL, and the patched bench must refuse each.
+[[fault]]
+name = "skipped_no_saturation"
+build = "make eco-source && python3 tests/faults/eco_break.py no_saturation"
+fails = "bench"
+
+[[fault]]
+name = "skipped_no_clear"
+build = "make eco-source && python3 tests/faults/eco_break.py no_clear"
+fails = "bench"
+
+[[fault]]
+name = "skipped_capture_state"
+build = "make eco-source && python3 tests/faults/eco_break.py capture_state"
+fails = "bench"
+
+[[fault]]
+name = "skipped_decode"
+build = "make eco-source && python3 tests/faults/eco_break.py decode"
+fails = "bench"
