@@ -137,6 +137,7 @@ Cells by kind
 run r08 within a few cells. There are 59,092 cells and 872,880 um2 without
 fillers and SRAMs. Repair buffers are 4,941, one fewer, and there are three
 more antenna diodes (436). The hold cells stay at 1,365, of which 195 reach
+SRAM input pins.
 
 Hand-off
 --------
