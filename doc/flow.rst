@@ -48,6 +48,25 @@ The flow times both corners (slow and fast Liberty, the SRAMs' included)
 with ``constraints/afu_flow.sdc``: the functional constraints with
 ``scan_en`` left free, so that shift paths get hold repair too.
 
+The flow SDC lifts the functional file's case analysis from ``scan_en`` and
+gives the port an input delay of 0 to 3.3 ns on ``clk``, counted from the
+mean clock arrival at the flops. The timer then sees the scan input of every
+scan flop and the test enable of every clock gate, so the repair covers hold
+on each link of the chains, and the fanout tree of ``scan_en`` gets a setup
+target at 120 MHz. The 3.3 ns is the functional budget of the other scan
+ports, not a figure of the tester. ``test_mode`` stays low, so the links
+between ``clk`` and the front end's ``reg_clk`` keep no hold check here, and
+the shift-hold stage covers them. Sign-off times ``scan_en`` differently.
+Functional mode holds it at 0 by case analysis, and shift mode times it as a
+tester input, 0 to 10 ns on the 40 ns test clock, in the shift and the
+capture cycles alike. The flow's 3.3 ns is therefore tighter than any check
+that sign-off makes on ``scan_en``.
+
+The flow SDC is an input of the frozen stages of release 1.0 (synthesis, the
+ECO stage and the closure rounds stamp its content), so it stays as it is.
+Its opening comment, which says that sign-off holds ``scan_en`` in each
+mode, is out of date, since shift mode now leaves it free.
+
 Closure stage
 -------------
 
