@@ -211,9 +211,10 @@ here, and the latch-up rules run flat on one thread.
 
 Run r09 (commit fb4673c) built the row again on the views of the release
 layout and ran its sign-off whole, plain with ``--record`` and with
-``--release``: both say SIGNOFF PASS (setup +0.898 ns, hold +0.127 ns,
-0 DRC markers, 0.125% drop at 241.7 mW, coverage and mutants with the row's
-own bench alone).
+``--release``. Both say SIGNOFF PASS, with setup +0.898 ns, hold +0.055 ns
+(fast, the output hold at ``eo_q[13]``), 0 DRC markers, 0.125% drop at
+241.7 mW, and coverage and mutants with the row's own bench alone. The worst
+hold from an input to a register is +0.127 ns (fast, ``i1_res_ready``).
 
 The antenna check cannot see into the macro's inputs, which is why the
 diodes stand beside them. Flat timing of the row, against the views:

@@ -95,7 +95,10 @@ runs. The row's DRC group took 2 h 57 min in each run.
 figure                       run r07                 run r09
 ===========================  ======================  ========================================
 setup, functional            +0.880 ns slow          +0.898 ns slow (``i2_res_ready``)
-hold, both modes             +0.074 ns fast          +0.127 ns fast (``i1_res_ready``)
+hold, both modes             +0.074 ns fast          +0.055 ns fast (output hold at
+                                                     ``eo_q[13]``), worst input to
+                                                     register +0.127 ns fast
+                                                     (``i1_res_ready``)
 setup, shift                 +18.588 ns slow         +18.587 ns slow
 DRC                          862 rules, 0 markers    862 rules, 0 markers
 LVS                          88,791 instances        88,791 instances, 1,187 nets, 518 ports

@@ -48,7 +48,7 @@ ran in a clean clone of fb4673c.
 | DRC, LVS | clean | LVS passes; 0 DRC markers (590 rules, extra rules left out above 10,000 cells, as at a release) | sign-off, r09 |
 | views against the macro | 3% | 650 arcs a corner within 3%: input checks and insertion within 0.1 ps, outputs within 8.1 ps (0.16%, slow) | `make check-views`, r09 |
 | row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.557 ns pessimistic to 0.142 ns optimistic; worst flat slack +0.067 ns (bounded `scan_in[3]` crossing); shift with `scan_en` free, hold +0.140 ns (fast) | `make check-flat-row`, r09 |
-| row: setup, hold | 0 ns | setup +0.898 ns (slow), hold +0.127 ns (fast) | sign-off of `afu_row`, r09 |
+| row: setup, hold | 0 ns | setup +0.898 ns (slow), hold +0.055 ns (fast, output hold at `eo_q[13]`), worst input to register +0.127 ns (fast, `i1_res_ready`) | sign-off of `afu_row`, r09 |
 | row: DRC, LVS, IR | clean, 1% | 0 DRC markers (862 rules), LVS passes, 0.125% at 241.7 mW | sign-off of `afu_row`, r09 |
 | line and branch coverage | 90% | `afu` 99.82% and 98.94%, `afu_row` 99.82% and 99.24% | sign-off, r09 |
 | mutants caught | 85% of 30, 70% of 20 in control | `afu` 29 of 30 and 20 of 20, `afu_row` 28 of 30 and 19 of 20 with its own bench | sign-off, r09 |
