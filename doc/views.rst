@@ -25,18 +25,43 @@ etc.                       that corner: midway, late and early (Tcl, generated
 Abstract
 --------
 
-``write_abstract_lef -bloat_occupied_layers`` blocks Metal1 to TopMetal1
-over the whole area that holds shapes, which is the core plus the rails at
-its edge. Nothing above TopMetal1 is blocked, since TopMetal2 belongs to the
+``write_abstract_lef -bloat_occupied_layers`` blocks each layer that holds
+shapes over the bounding box of the macro's shapes. That box stops 6.93 um
+short of the north edge (run r09), where no pin or shape reaches. The macro
+owns Metal1 to TopMetal1 over its whole outline, so
+``flow/views/write_abstract.tcl`` puts one rectangle over the die on each of
+these six layers in place of the writer's obstructions. The pins lie under
+it, as they lay under the writer's, and are reached at the edge from
+outside. Nothing above TopMetal1 is blocked, since TopMetal2 belongs to the
 chip. The script reads the LEF back and refuses it unless:
 
 - the macro has the die's size,
 - every port is a pin of the same name, direction and use, with exactly the
   layout's shapes, and no pin is extra,
 - every signal pin touches the edge, and the supplies lie on TopMetal1 only,
-- each ``wi_`` pin faces its ``eo_`` pin on the same layer and track,
-- Metal1 to TopMetal1 are blocked over the core, and no obstruction leaves
-  the outline.
+- each ``wi_`` pin faces its ``eo_`` pin on the same layer and track.
+
+``make views`` then runs the obstruction check on the LEF
+(``flow/views/check_obstructions.tcl``) and removes the LEF unless:
+
+- on each of Metal1 to TopMetal1, every point of the outline is blocked or
+  lies in a pin shape of that layer,
+- nothing is blocked on TopVia2 or TopMetal2,
+- no obstruction leaves the outline.
+
+``make check-obstructions`` runs the same check on ``build/afu_views/afu.lef``
+or on the LEF that ``OBSTRUCTION_LEF`` names, and fails when the file is
+missing. ``tests/cases/lef_north_band_open.lef`` holds two pins and the
+obstructions of release 1.0, and the check fails on it:
+
+.. code-block:: text
+
+   Metal1    obstruction rectangles 1, outline blocked 99.4850%, open outside pins 13016.20 um2
+   FAIL Metal1 is open over 13016.20 um2 within (0 1338.75) to (1878.24 1345.68)
+   ...
+   TopMetal1 obstruction rectangles 1, outline blocked 99.4850%, open outside pins 13016.20 um2
+   FAIL TopMetal1 is open over 13016.20 um2 within (0 1338.75) to (1878.24 1345.68)
+   OBSTRUCTION CHECK FAILED: 6
 
 Timing models
 -------------

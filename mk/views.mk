@@ -45,9 +45,10 @@ views: $(VIEWS)/afu.lef $(VIEWS)/afu_slow.lib $(VIEWS)/afu_typ.lib $(VIEWS)/afu_
        $(VIEWS)/afu_slow.spef $(VIEWS)/afu_typ.spef $(VIEWS)/afu_fast.spef \
        $(VIEWS)/afu.gds $(VIEWS)/afu.v $(VIEWS)/afu.sdc $(VIEWS)/afu_scan_chains.tsv
 
-$(VIEWS)/afu.lef: $(VIEWS_DB) flow/views/write_abstract.tcl
+$(VIEWS)/afu.lef: $(VIEWS_DB) flow/views/write_abstract.tcl flow/views/check_obstructions.tcl
 	mkdir -p $(VIEWS)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$@ openroad -exit -no_init flow/views/write_abstract.tcl
+	OBSTRUCTION_LEF=$@ $(OBSTRUCTION_CHECK) || { rm -f $@; exit 1; }
 
 # Each Liberty view comes from a session with only its own corner loaded.
 $(VIEWS)/afu_slow.lib: $(call views_spef,slow)
@@ -141,6 +142,18 @@ $(VIEWS_WORK)/row_%.tsv: $(VIEWS_ROW_NETLIST) $(VIEWS_ROW_SPEF) constraints/afu_
 	ROW_SDC=constraints/afu_row_$(call row_part,3).sdc ROW_REPORT=$@ \
 	AFU_ROW_VIEWS=$(VIEWS) AFU_ROW_CORNER=$(call row_part,2) \
 	sta -no_splash -exit flow/views/flat_row.tcl
+
+# OBSTRUCTIONS OF THE ABSTRACT
+# Any LEF of afu can be checked (OBSTRUCTION_LEF=tests/cases/lef_north_band_open.lef must fail).
+# Like the pin table, this target never starts the flow.
+OBSTRUCTION_LEF ?= $(VIEWS)/afu.lef
+OBSTRUCTION_CHECK = OBSTRUCTION_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                    openroad -exit -no_init flow/views/check_obstructions.tcl
+
+.PHONY: check-obstructions
+
+check-obstructions:
+	OBSTRUCTION_LEF=$(OBSTRUCTION_LEF) $(OBSTRUCTION_CHECK)
 
 # PIN TABLE
 # The table is written from the abstract as it stands, so that this target never starts the flow;

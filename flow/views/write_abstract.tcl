@@ -10,10 +10,39 @@ read_db $::env(VIEWS_DB)
 set written $::env(VIEWS_LEF).part
 write_abstract_lef -bloat_occupied_layers $written
 
-# READ BACK
-read_lef $written
+# OBSTRUCTIONS
+# The writer blocks each layer that holds shapes over their bounding box, which stops short of the
+# north edge, where no pin or shape reaches. The macro owns Metal1 to TopMetal1 over its whole
+# outline, so each of them is blocked over the die instead. The pins stay under the obstruction, as
+# they were under the writer's, and are reached at the edge.
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [expr {double($value) / $dbu}]}]
+set owned {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+set channel [open $written]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set start [lsearch -regexp $lines {^\s*OBS\s*$}]
+set end [lsearch -start [expr {max($start, 0)}] -regexp $lines {^\s*END\s*$}]
+if {$start < 0 || $end < 0} { error "$written has no OBS section" }
+foreach line [lrange $lines $start $end] {
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer] && $layer ni $owned} {
+    error "write_abstract_lef blocked $layer, outside Metal1 to TopMetal1"
+  }
+}
+set section [list "  OBS"]
+foreach layer $owned {
+  lappend section "    LAYER $layer ;" "      RECT $outline ;"
+}
+lappend section "  END"
+set channel [open $written w]
+puts $channel [join [lreplace $lines $start $end {*}$section] \n]
+close $channel
+
+# READ BACK
+read_lef $written
 set master [[ord::get_db] findMaster afu]
 if {$master eq "NULL"} { error "$written holds no macro afu" }
 
@@ -82,27 +111,6 @@ foreach bterm [$block getBTerms] {
   if {$layer ne $partner_layer || $y0 != $py0 || $y1 != $py1 || $x0 != [$die xMin] || $px1 != [$die xMax]} {
     fail "$name ($layer, $x0 $y0) and $partner ($partner_layer, $px1 $py0) do not face each other"
   }
-}
-
-# OBSTRUCTIONS
-# Metal1 to TopMetal1 are blocked over the whole core, and nothing is blocked above, where
-# TopMetal2 belongs to the chip.
-set core [$block getCoreArea]
-set covered [dict create]
-foreach box [$master getObstructions] {
-  set layer [[$box getTechLayer] getName]
-  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [$die dx] || [$box yMax] > [$die dy]} {
-    fail "obstruction on $layer leaves the outline"
-  }
-  if {[$box xMin] <= [$core xMin] && [$box yMin] <= [$core yMin] && [$box xMax] >= [$core xMax] && [$box yMax] >= [$core yMax]} {
-    dict set covered $layer 1
-  }
-  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} && [[$box getTechLayer] getType] ne "CUT"} {
-    fail "obstruction on $layer"
-  }
-}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  if {![dict exists $covered $layer]} { fail "$layer is not blocked over the core" }
 }
 
 puts "abstract: $signals signal pins, $supplies supply pins, [llength [$master getObstructions]] obstructions"

@@ -144,6 +144,7 @@ command. Only its SIGNOFF PASS signs the design off.
 | `make eco` | the ECO stage on the routed database, then fill, its final database and GDS (flow variant `eco`) |
 | `make closure`, `make shift-hold`, `make final` | two closure rounds on the parasitics that sign-off extracts, hold repair in scan shift, then fill, the final database and GDS (flow variant `shift_hold`) |
 | `make views`, `make check-views` | LEF, Liberty at three corners, SPEF, SDC, netlist, GDS and scan description into `build/afu_views`, and their comparison with the macro |
+| `make check-obstructions` | Metal1 to TopMetal1 blocked over the whole outline of the abstract, pin shapes apart (`OBSTRUCTION_LEF` names another LEF) |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed and on the final layout |
 | `make check-clock-tree`, `make check-clock-tree-final` | insertion delay, skew and SRAM lead after the tree and on the final layout |
 | `make check-clock-tree-signoff` | the same on the parasitics that sign-off extracts, judged at the slow corner, with the fast corner printed |
