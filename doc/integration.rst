@@ -51,11 +51,8 @@ Keep-outs:
   Metal1, Metal5 and TopMetal1.
 - TopMetal2 belongs to the chip, over the macro as well. The chip's supply
   straps cross the macro on it (see Supply) and its signals may too.
-- The abstract blocks Metal1 to TopMetal1 over the area that holds the
-  macro's shapes. Its obstructions run from y = 0 to 1,338.75 um (run r09),
-  which leaves a band of 6.93 um along the north edge, up to 1,345.68 um,
-  unblocked in the LEF. The band lies inside the outline, so the chip adds a
-  routing blockage on Metal1 to TopMetal1 over it.
+- The abstract blocks Metal1 to TopMetal1 with one rectangle a layer over
+  the whole outline. The pins lie under it and are reached at the edge.
 
 No halo is needed between two instances, and the row places them with none.
 Standard cells may stand below the south edge. The row keeps the top row of
@@ -484,6 +481,26 @@ wrappers tie off:
 The SRAMs have no test access in this macro. No pin reaches their BIST port,
 they are on no scan chain, and the register port reads no SRAM word. A test of
 the memories is left to the chip's functional patterns through the ports.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``SKIPPED`` (0x1C), which counts the
+profiles that arrive while no dwell is captured (Palatka-AFU interface,
+section Registers). It is made as an ECO on the routed database of release
+1.0. The chip must take again:
+
+- the GDS and the netlist, for its DRC and LVS,
+- the three Liberty views and the latency file beside each,
+- the scan chain description. Each of the eight chains is two flops longer,
+  so the scan patterns of release 1.0 no longer apply,
+- version 2 in its ID check. ID [15:8] reads 2, so with two lanes the
+  register reads 0x41460202.
+
+The pins, the outline and the abstract are unchanged, apart from the
+obstruction, which now covers Metal1 to TopMetal1 over the whole outline. A
+chip that added its own blockage over the north band for release 1.0 no
+longer needs it.
 
 Open items and known limits
 ---------------------------
