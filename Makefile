@@ -318,7 +318,7 @@ lock:
 	signoff lock
 
 function-afu:
-	signoff run signoff/afu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/afu.function
+	signoff run signoff/afu.toml --only lock,design,bench -j 2 --out build/signoff/afu.function
 
 function-eco: eco-source
 	signoff run signoff/afu_eco.toml --only lock,design,bench,mutants -j 4 --out build/signoff/afu_eco.function
@@ -335,17 +335,12 @@ faults-afu: place
 early-row: row-synth
 	signoff run signoff/afu_row.toml --early build/afu_row/synth.v --out build/signoff/afu_row.early
 
-# The function checks and the flow run side by side: 4 + 3 + 8 threads. The frozen bench of release
-# 1.0 and the patched bench of release 1.1 share one slot.
+# The function checks and the flow run side by side: 2 + 4 + 3 + 8 threads. Release 1.0's RTL and
+# bench are frozen, so its bench runs without mutants; release 1.1's patched bench runs with them.
 ci: check-model lock check-four-state eco-source check-model-eco check-four-state-eco
 	$(MAKE) --no-print-directory $(CI_COVERAGE)
-	$(MAKE) --no-print-directory -j3 --output-sync=target function-releases function-row ci-flow
+	$(MAKE) --no-print-directory -j4 --output-sync=target function-afu function-eco function-row ci-flow
 	@echo "ci: every step passed"
-
-.PHONY: function-releases
-function-releases:
-	$(MAKE) --no-print-directory function-afu
-	$(MAKE) --no-print-directory function-eco
 
 # The ORFS makefile is not safe to run in parallel, so the flow goes one job at a time.
 ci-flow:

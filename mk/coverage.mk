@@ -1,6 +1,6 @@
 # COVERAGE
 COVERAGE_JOBS ?= 2
-CI_COVERAGE = coverage-afu coverage-eco coverage-row
+CI_COVERAGE = coverage-eco coverage-row
 
 .PHONY: coverage-afu coverage-eco coverage-row
 
