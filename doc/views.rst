@@ -63,6 +63,13 @@ obstructions of release 1.0, and the check fails on it:
    FAIL TopMetal1 is open over 13016.20 um2 within (0 1338.75) to (1878.24 1345.68)
    OBSTRUCTION CHECK FAILED: 6
 
+On the shift-hold layout rebuilt for release 1.1 (the database that the ECO
+starts from), the writer alone leaves the same band open, 13,016.20 um2 on
+each layer from y = 1,338.75 um up. The LEF that the script writes from it
+has one rectangle over the die on each of the six layers, passes the check
+with the whole outline blocked on every layer, and gives the committed pin
+table unchanged.
+
 Timing models
 -------------
 
