@@ -41,7 +41,10 @@ make target       folder (under build/)     what our hooks add to the stock stag
                   (``shift_hold``)          sign-off extracts from the closure's layout
                                             (``shift_hold.tcl``)
 ``final``         ``afu_layout``            density fill, final database, netlist, SPEF and GDS of
-                  (``shift_hold``)          the last stage, which sign-off judges
+                  (``shift_hold``)          release 1.0's last stage, which sign-off of ``afu`` judges
+``skipped``       ``afu_layout``            release 1.1 as an ECO on release 1.0's final database
+                  (``skipped``)             (``eco_cones.py``, ``skipped_eco.tcl``), which sign-off
+                                            of ``afu_eco`` judges
 ================  ========================  =========================================================
 
 The flow times both corners (slow and fast Liberty, the SRAMs' included)
@@ -138,6 +141,54 @@ more. On these
 layouts the router reads the SRAM pins' wiring back without DRT-1010, so
 their nets keep their wires here. The stage's results carry the functional
 constraints again.
+
+Release 1.1 ECO stage
+---------------------
+
+Release 1.1 adds the skipped-profile count (SKIPPED, see the interface) to
+release 1.0's routed database, so that the frozen RTL, bench and scripts
+still rebuild that database. ``make skipped`` runs it in four steps:
+
+#. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` to
+   ``build/eco/src`` and applies the patches in ``eco/``.
+#. ``skipped-synth`` synthesizes the patched RTL with the flow's own
+   synthesis (``build/afu_skipped_synth``), which keeps the register names
+   of release 1.0.
+#. ``flow/scripts/eco_cones.py`` flattens that netlist and takes the fan-in
+   cone of each new register (``skip_count`` and ``skipped`` in
+   ``u_capture``) back to the registers, ports and constants that it reads,
+   reading through the buffers that synthesis leaves. It writes the cells
+   and the boundary as a Tcl list.
+#. ``flow/scripts/skipped_eco.tcl`` works on release 1.0's final database
+   (flow variant ``skipped``), with sign-off's parasitics of that layout
+   read for the unchanged nets.
+
+The stage script removes the fill and writes the result as the frozen start
+of sign-off (``5_skipped_start.odb``). It then creates the copied cells and
+the 16 new flops as scan flops, and patches the read path by hand. In the
+new netlist the read data register's cone is the whole read multiplexer, so
+the stage inserts gates at the D pins of ``rdata_reg[9:0]`` instead: for
+bits 7 to 0 the new D is the old D or (exec and address 0x1C and SKIPPED),
+where the old value at 0x1C is zero, and bits 8 and 9 are cleared and set
+by exec and address 0x00, which gives version 2. Exec is rebuilt from the
+request, acknowledge and front-end flops as the RTL forms it. The
+equivalence check proves the result against the resynthesized netlist.
+
+Each new flop takes the nearest net of its kind with room under the fanout
+limit of 8: a leaf of ``clk``'s tree that no gate or mux drives, the core
+reset of a capture flop, and a shift enable. The 16 flops are stitched two
+to a chain, a count bit and its copy, between the two neighbours that
+lengthen the chain least, and the stage writes the new scan chain
+description. Chains that pass far from the capture unit get links of up to
+2 mm, and buffers every ``AFU_SKIPPED_BUFFER_SPACING`` (300 um) drive
+them. A start net that the patch takes over the fanout limit would pass
+its new loads to a buffer. ``repair_design`` is not run, since it takes up
+start nets by its own estimate and resizes start cells. Hold is repaired
+with a 0.05 ns margin on the flow SDC, whose free ``scan_en`` times both
+inputs of every scan flop. Every start cell is locked while the new cells
+are legalized, and the stage stops if a start cell has moved or changed.
+The touched nets are routed again with antenna repair, fill is placed, and
+the ORFS finish stage writes the final database and GDS.
 
 Thread counts
 -------------

@@ -165,7 +165,12 @@ level         command                                lines               branche
 ``signoff run signoff/afu.toml --only coverage`` and the same for
 ``signoff/afu_row.toml``, with the reports in ``build/signoff/afu.coverage``
 and ``build/signoff/afu_row.coverage``. They take about one and two minutes at
-two threads. ``CI_COVERAGE`` names both targets.
+two threads. ``make coverage-eco`` does the same for release 1.1's patched
+RTL and bench (``signoff/afu_eco.toml``). ``CI_COVERAGE`` names the targets
+that CI runs: ``coverage-eco`` and ``coverage-row``. Release 1.0's RTL and
+bench are frozen, so CI runs its bench without coverage or mutants
+(``make function-afu``), and judges both on release 1.1 (``make
+function-eco``).
 
 Exclusions
 ~~~~~~~~~~

@@ -73,3 +73,9 @@ fails = "bench"
 name = "skipped_decode"
 build = "make eco-source && python3 tests/faults/eco_break.py decode"
 fails = "bench"
+
+[[fault]]
+name = "abstract_north_band_open"
+build = "mkdir -p build/afu_views && cp tests/cases/lef_north_band_open.lef build/afu_views/afu.lef"
+command = "make check-obstructions"
+says = "OBSTRUCTION CHECK FAILED"
