@@ -21,7 +21,7 @@ INPUTS_skipped_synth = $(SKIPPED_RTL) $(SETTINGS)\#DESIGN $(SETTINGS)\#LIBRARIES
 INPUTS_skipped = $(INPUTS_skipped_synth) flow/scripts/eco_cones.py flow/scripts/skipped_eco.tcl \
                  flow/scripts/eco_common.tcl mk/skipped.mk
 
-.PHONY: skipped-synth skipped check-model-eco check-layout-eco check-scan-shift-eco check-four-state-eco check-clock-tree-eco \
+.PHONY: skipped-synth skipped skipped-image check-model-eco check-layout-eco check-scan-shift-eco check-four-state-eco check-clock-tree-eco \
         check-clock-tree-signoff-eco
 
 skipped-synth: eco-source
@@ -86,3 +86,13 @@ check-clock-tree-eco:
 check-clock-tree-signoff-eco: $(SKIPPED_VIEWS_PARASITICS)/slow_1p08V_125C.spef
 	$(call clock_tree_check,$(SKIPPED_RESULTS)/6_final.odb,$(AFU_SLOW_LIBERTY),slow,$(SKIPPED_VIEWS_PARASITICS)/slow_1p08V_125C.spef)
 	$(call clock_tree_check,$(SKIPPED_RESULTS)/6_final.odb,$(AFU_FAST_LIBERTY),fast,$(SKIPPED_VIEWS_PARASITICS)/fast_1p32V_m40C.spef)
+
+# The ECO's cells by master, and the picture of its layout with them marked
+.PHONY: skipped-image
+skipped-image:
+	ECO_START_DB=$(SKIPPED_RESULTS)/5_skipped_start.odb ECO_FINAL_DB=$(SKIPPED_RESULTS)/6_final.odb \
+	ECO_MARKS=$(SKIPPED_RESULTS)/eco_cells.txt openroad -exit -no_init flow/scripts/eco_cells.tcl
+	AFU_DEF=$(SKIPPED_RESULTS)/6_final.def AFU_LEFS="$(AFU_LEFS)" AFU_IMAGE=$(LAYOUT_BUILD)/afu_skipped.png \
+	AFU_LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp AFU_MARKS=$(SKIPPED_RESULTS)/eco_cells.txt \
+	klayout -zz -r flow/scripts/placed_image.py
+	convert $(LAYOUT_BUILD)/afu_skipped.png -resize 640x $(LAYOUT_BUILD)/afu_skipped_small.png
