@@ -1,11 +1,14 @@
 # RELEASE 1.1: THE SKIPPED-PROFILE COUNT AS AN ECO
 # The patched RTL (make eco-source) is synthesized by the flow's own synthesis, its new registers'
 # cones are taken from that netlist, and the ECO stage adds them to release 1.0's final database
-# (flow variant skipped), which then gets its final database and GDS.
+# (flow variant skipped). A second round repairs that layout on the parasitics that sign-off
+# extracts from it (flow variant skipped_repair), which then gets its final database and GDS.
 ECO_DESIGN = designs/afu_eco.json
 SKIPPED_SYNTH = $(CURDIR)/build/afu_skipped_synth
 SKIPPED_SYNTH_RESULTS = $(SKIPPED_SYNTH)/results/ihp-sg13g2/afu/base
-SKIPPED_RESULTS = $(LAYOUT_BUILD)/results/ihp-sg13g2/afu/skipped
+SKIPPED_FIRST = $(LAYOUT_BUILD)/results/ihp-sg13g2/afu/skipped
+SKIPPED_RESULTS = $(LAYOUT_BUILD)/results/ihp-sg13g2/afu/skipped_repair
+SKIPPED_REPAIR_SIGNOFF = build/signoff/afu_eco.repair_in
 SKIPPED_SIGNOFF = build/signoff/afu.views
 SKIPPED_VIEWS_PARASITICS = build/signoff/afu_eco.views/parasitics
 SKIPPED_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
@@ -18,6 +21,12 @@ SKIPPED_SIGNALS = u_regs.req u_regs.front_run u_regs.ack $(foreach bit,0 1 2 3 4
 
 # The stages follow the content of the patched RTL, which make eco-source writes first.
 INPUTS_skipped_synth = $(SKIPPED_RTL) $(SETTINGS)\#DESIGN $(SETTINGS)\#LIBRARIES $(SETTINGS)\#SYNTHESIS
+# SETTINGS
+# Fanout limit of Liberty, hold margin as the shift-hold stage, buffers of long chain links every
+# 300 um, setup margin of the second round
+SKIPPED_SETTINGS = AFU_SKIPPED_FANOUT=8 AFU_SKIPPED_HOLD_MARGIN=0.05 AFU_SKIPPED_BUFFER=sg13g2_buf_2 \
+                   AFU_SKIPPED_BUFFER_SPACING=300 AFU_REPAIR_SETUP_MARGIN=0.05
+INPUTS_skipped_repair = flow/scripts/skipped_repair.tcl flow/scripts/eco_common.tcl
 INPUTS_skipped = $(INPUTS_skipped_synth) flow/scripts/eco_cones.py flow/scripts/skipped_eco.tcl \
                  flow/scripts/eco_common.tcl mk/skipped.mk
 
@@ -50,19 +59,35 @@ $(SKIPPED_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(FINAL_RESULTS)/6_final.gds
 skipped: final skipped-synth
 	$(MAKE) --no-print-directory $(SKIPPED_RESULTS)/6_final.gds
 
-$(SKIPPED_RESULTS)/5_route.odb: $(SKIPPED_SYNTH)/skipped_patch.tcl $(SKIPPED_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-                                $(FINAL_RESULTS)/6_final.gds $(STAMPS)/afu_skipped.sum
-	mkdir -p $(SKIPPED_RESULTS)
-	cp $(FINAL_RESULTS)/6_final.odb $(SKIPPED_RESULTS)/5_skipped_in.odb
-	cp $(FINAL_RESULTS)/6_final.sdc $(SKIPPED_RESULTS)/5_skipped_in.sdc
+$(SKIPPED_FIRST)/5_route.odb: $(SKIPPED_SYNTH)/skipped_patch.tcl $(SKIPPED_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+                              $(FINAL_RESULTS)/6_final.gds $(STAMPS)/afu_skipped.sum
+	mkdir -p $(SKIPPED_FIRST)
+	cp $(FINAL_RESULTS)/6_final.odb $(SKIPPED_FIRST)/5_skipped_in.odb
+	cp $(FINAL_RESULTS)/6_final.sdc $(SKIPPED_FIRST)/5_skipped_in.sdc
 	AFU_SKIPPED_PATCH=$(SKIPPED_SYNTH)/skipped_patch.tcl AFU_SKIPPED_PARASITICS=$(CURDIR)/$(SKIPPED_SIGNOFF)/parasitics \
-	AFU_SCAN_DESCRIPTION_IN=$(AFU_BUILD)/scan_chains.tsv AFU_SKIPPED_FANOUT=8 AFU_SKIPPED_HOLD_MARGIN=0.05 \
-	AFU_SKIPPED_BUFFER=sg13g2_buf_2 AFU_SKIPPED_BUFFER_SPACING=300 \
+	AFU_SCAN_DESCRIPTION_IN=$(AFU_BUILD)/scan_chains.tsv $(SKIPPED_SETTINGS) \
 	$(call CLOSURE_FLOW,skipped) run RUN_SCRIPT=$(CURDIR)/flow/scripts/skipped_eco.tcl RUN_LOG_NAME_STEM=5_8_skipped
 	test -f $@
 
-$(SKIPPED_RESULTS)/6_final.gds: $(SKIPPED_RESULTS)/5_route.odb
+$(SKIPPED_FIRST)/6_final.gds: $(SKIPPED_FIRST)/5_route.odb
 	$(call CLOSURE_FLOW,skipped) do-finish do-gds
+
+# Sign-off's parasitics of the first round's layout
+$(SKIPPED_REPAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(SKIPPED_FIRST)/6_final.gds
+	signoff run signoff/afu_eco.toml -D layout=skipped --only parasitics -j 2 --out $(SKIPPED_REPAIR_SIGNOFF)
+	test -f $@ && test -f $(SKIPPED_REPAIR_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+$(SKIPPED_RESULTS)/5_route.odb: $(SKIPPED_REPAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(STAMPS)/afu_skipped_repair.sum
+	mkdir -p $(SKIPPED_RESULTS)
+	cp $(SKIPPED_FIRST)/6_final.odb $(SKIPPED_RESULTS)/5_repair_in.odb
+	cp $(SKIPPED_FIRST)/6_final.sdc $(SKIPPED_RESULTS)/5_repair_in.sdc
+	AFU_REPAIR_PARASITICS=$(CURDIR)/$(SKIPPED_REPAIR_SIGNOFF)/parasitics AFU_SKIPPED_START=$(SKIPPED_FIRST)/5_skipped_start.odb \
+	AFU_SKIPPED_DESCRIPTION=$(SKIPPED_FIRST)/scan_chains.tsv $(SKIPPED_SETTINGS) \
+	$(call CLOSURE_FLOW,skipped_repair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/skipped_repair.tcl RUN_LOG_NAME_STEM=5_9_repair
+	test -f $@
+
+$(SKIPPED_RESULTS)/6_final.gds: $(SKIPPED_RESULTS)/5_route.odb
+	$(call CLOSURE_FLOW,skipped_repair) do-finish do-gds
 
 # CHECKS OF RELEASE 1.1
 check-model-eco: eco-source
@@ -90,9 +115,9 @@ check-clock-tree-signoff-eco: $(SKIPPED_VIEWS_PARASITICS)/slow_1p08V_125C.spef
 # The ECO's cells by master, and the picture of its layout with them marked
 .PHONY: skipped-image
 skipped-image:
-	ECO_START_DB=$(SKIPPED_RESULTS)/5_skipped_start.odb ECO_FINAL_DB=$(SKIPPED_RESULTS)/6_final.odb \
+	ECO_START_DB=$(SKIPPED_FIRST)/5_skipped_start.odb ECO_FINAL_DB=$(SKIPPED_RESULTS)/6_final.odb \
 	ECO_MARKS=$(SKIPPED_RESULTS)/eco_cells.txt openroad -exit -no_init flow/scripts/eco_cells.tcl
 	AFU_DEF=$(SKIPPED_RESULTS)/6_final.def AFU_LEFS="$(AFU_LEFS)" AFU_IMAGE=$(LAYOUT_BUILD)/afu_skipped.png \
 	AFU_LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp AFU_MARKS=$(SKIPPED_RESULTS)/eco_cells.txt \
-	klayout -zz -r flow/scripts/placed_image.py
+	klayout -zz -r flow/scripts/marked_image.py
 	convert $(LAYOUT_BUILD)/afu_skipped.png -resize 640x $(LAYOUT_BUILD)/afu_skipped_small.png

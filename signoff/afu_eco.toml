@@ -5,7 +5,7 @@ design = "designs/afu_eco.json"
 # the routed database of release 1.0. The RTL and the bench are the patched copies that make
 # eco-source writes. The layout is the variant of the ECO's last round.
 [vars]
-layout = "skipped"
+layout = "skipped_repair"
 
 [files]
 synth = "build/afu_skipped_synth/results/ihp-sg13g2/afu/base/1_2_yosys.v"
