@@ -119,3 +119,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 0
      - 872,881
      - `r09 <r09_release/README.rst>`_
+   * - r10
+     - 4c42209
+     - release 1.0 rebuilt from an empty cache and signed off again; release 1.1 ECO, first round signed off (FAIL: setup, fanout), second round routed
+     - -0.145 at sign-off (first round)
+     - -0.530
+     - +0.060
+     - 0
+     - 0
+     - 874,740
+     - `r10 <r10_eco/README.rst>`_

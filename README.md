@@ -9,18 +9,32 @@ spectrum for every range bin and streams the image out. The profile stream
 passes through unchanged, so the chip abuts four instances in a row
 (`afu_row`), one per tracked vessel.
 
-![afu routed](runs/r09_release/afu_final_small.png)
+Release 1.1 adds SKIPPED, a count of the profiles that pass through
+uncaptured between two dwells (register 0x1C, ID version 2), as an ECO on
+the routed database of release 1.0 (`doc/flow.rst`, Release 1.1 ECO stage).
 
-Status: signed off. In the release build of run r09 (commit fb4673c, a
-clean clone on the cached stages of run r08) both levels say SIGNOFF PASS
-under `signoff run --release`, and every own check passes. See Release 1.0
-below.
+![afu release 1.1, the ECO's cells in red](runs/r10_eco/afu_skipped_round1_small.png)
+
+Status of release 1.1: not signed off. In run r10 (commit 4c42209 for the
+first ECO round) the ECO's sign-off (`signoff/afu_eco.toml`) passed 29
+checks, the frozen table among them (107 cells added, none moved, resized
+or removed), and failed two: setup at the slow corner, -0.145 ns at eight
+`u_align` endpoints behind a start net that the ECO's routing lengthened,
+and the fanout of one copied cell (20 of 8). A second round on sign-off's
+parasitics (`skipped_repair.tcl`) mends the fanout; its setup repair by
+buffering alone left the path as it was. Both misses stand in
+`signoff/pending` with their figures. The row has not been signed off on
+the release 1.1 views. See Release 1.1 below.
+
+Release 1.0 (run r09, commit fb4673c) stays signed off: both levels say
+SIGNOFF PASS under `--release`. Run r10 rebuilt its database from an empty
+cache, and `afu` signs off on it with the figures of run r09.
 
 ![afu_row routed](runs/r09_release/afu_row_final_small.png)
 
 ## Targets and results
 
-Figures come from run r09, the release build at commit fb4673c, whose layout
+The table gives release 1.0. Figures come from run r09, the release build at commit fb4673c, whose layout
 of `afu` is that of the shift-hold stage of commit 8ded121 (unchanged in
 content since). Sign-off runs, views, the row's layout and every own check
 ran in a clean clone of fb4673c.
@@ -78,10 +92,53 @@ clock lead, now 0.689 to 0.874 ns at every SRAM; the views' output arcs,
 whose 1.5% lateness came from the writer's session (now within 0.2%); and
 the release: both levels pass plain and `--release` sign-off on one build.
 
+Closed in run r10: the release 1.1 function (RTL, model and bench patches,
+interface and review rows E1 to E3), the ECO stage and its sign-off
+configuration, the abstract blocked over the whole outline, and every own
+check of the ECO's first round (clock tree, layout, scan shift, four-state,
+views).
+
 Open:
 
+- Release 1.1 is not signed off: setup -0.145 ns at the slow corner and the
+  fanout of one copied cell on the ECO's first round (`signoff/pending`);
+  the second round's layout has not had a whole sign-off run, nor have the
+  release 1.1 views from it, the row on them, its flat timing or the
+  `--release` runs.
 - Bench gaps in `signoff/pending`: four surviving mutants that no port
   shows, and `LANES` = 1 not simulated.
+
+## Release 1.1
+
+Release 1.1 is built by `make skipped` on release 1.0's final database. The
+frozen RTL, bench, model and scripts stay as they are, so `make final` still
+rebuilds release 1.0; the RTL, model and bench changes are patches in `eco/`
+that `make eco-source` applies to a copy in `build/eco/src`. The ECO has its
+own sign-off configuration, `signoff/afu_eco.toml`, with the locked limits
+of `afu`, a `[frozen]` table (ports, pins, pin order, outline, placement;
+the start is release 1.0's database before fill) and goals of at most 250
+cells added and none moved or removed. The row (`design.json`) reads the
+patched RTL and the release 1.1 views.
+
+Run r10 (figures of the first ECO round, sign-off of `afu_eco` at 6 jobs):
+
+| target | limit | measured, first round | check |
+|---|---|---|---|
+| cells added, moved, removed | at most 250, 0, 0 | 107 (16 flops, 60 copied cone cells, 18 read-path gates, 13 chain buffers), 0, 0; 315 nets rerouted | sign-off, frozen and goals |
+| equivalence with the resynthesized patched RTL | proved | passes | sign-off, equiv |
+| setup, slow corner | 0 ns | -0.145 ns (`u_align/corr_half` to `shifts[70]`, 8 endpoints) | sign-off, slack |
+| hold | 0 ns | +0.060 ns (shift, fast); functional +0.092 ns (fast) | sign-off, slack |
+| fanout | 8 | one copied cell drives 20 | sign-off, electrical |
+| insertion window and skew at every flop, slow corner | 2.1 to 2.7 ns, 0.6 ns | `clk` 5,181 flops at 2.396 to 2.664 ns, skew 0.267 ns | `make check-clock-tree-signoff-eco` |
+| scan chains | 8, balanced within one flop | 5 x 659 and 3 x 658, every flop on a chain; shift simulation passes | `make check-scan-shift-eco` |
+| four-state simulation | no X on a control output | passes | `make check-four-state-eco` |
+| IR drop, DRC, LVS | 2%, clean | 0.103% at 60.4 mW, 0 markers, passes | sign-off |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 98.95%; 29 of 30 and 20 of 20 | sign-off |
+| views against the macro | 3% | 650 arcs a corner pass | `make check-views` |
+
+The release 1.1 views of run r10 came from the first round; the row's
+layout was built on them, and neither the row's sign-off nor its flat
+timing was run. `runs/r10_eco` has the record.
 
 ## Release 1.0
 
@@ -142,7 +199,10 @@ command. Only its SIGNOFF PASS signs the design off.
 | `make synth`, `make floorplan`, `make place` | the `afu` flow into `build/afu` |
 | `make cts`, `make global-route`, `make route` | clock trees and routing into `build/afu_layout` |
 | `make eco` | the ECO stage on the routed database, then fill, its final database and GDS (flow variant `eco`) |
-| `make closure`, `make shift-hold`, `make final` | two closure rounds on the parasitics that sign-off extracts, hold repair in scan shift, then fill, the final database and GDS (flow variant `shift_hold`) |
+| `make closure`, `make shift-hold`, `make final` | two closure rounds on the parasitics that sign-off extracts, hold repair in scan shift, then fill, the final database and GDS of release 1.0 (flow variant `shift_hold`) |
+| `make eco-source`, `make skipped` | the patched copy of release 1.1's sources, then the ECO on release 1.0's final database in two rounds (flow variants `skipped` and `skipped_repair`) |
+| `make check-clock-tree-eco`, `make check-clock-tree-signoff-eco`, `make check-layout-eco`, `make check-scan-shift-eco`, `make check-four-state-eco`, `make check-model-eco` | the own checks on release 1.1 |
+| `make skipped-image` | the ECO's cells by master and the layout picture with them marked |
 | `make views`, `make check-views` | LEF, Liberty at three corners, SPEF, SDC, netlist, GDS and scan description into `build/afu_views`, and their comparison with the macro |
 | `make check-obstructions` | Metal1 to TopMetal1 blocked over the whole outline of the abstract, pin shapes apart (`OBSTRUCTION_LEF` names another LEF) |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed and on the final layout |
@@ -151,10 +211,16 @@ command. Only its SIGNOFF PASS signs the design off.
 | `make check-scan-shift`, `make check-four-state` | the scan shift and four-state simulations |
 | `make row-final`, `make check-flat-row`, `make row-image` | the row's layout, its flat timing against the views, and its picture |
 | `make pin-table` | the pin table of the abstract (`doc/afu_pins.rst`) from `build/afu_views/afu.lef` |
-| `make signoff` | both levels to GDS and every check, own scripts included; the sign-off run of `afu` goes on beside the row's flow (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make release` | `signoff run --release` on `afu`, then on `afu_row`, each in its own folder, on the build that `make signoff` left |
+| `make signoff` | release 1.0 and the ECO to GDS, every own check, sign-off of `afu`, `afu_eco` and `afu_row` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release` | `signoff run --release` on `afu_eco`, then on `afu_row`, each in its own folder, on the build that `make signoff` left |
 | `make handoff` | the hand-off folder `build/handoff` (below) |
 | `python3 tests/make_cases.py` | regenerates the bench's vectors from the model |
+
+`make signoff` from an empty build folder takes most of a working day on 15
+cores, measured in parts in run r10: release 1.0's flow from synthesis to
+GDS 3 h 30 min at 8 threads, the ECO's first round 30 min, the sign-off runs
+of `afu` and `afu_eco` about 30 min each at 5 and 6 jobs, and the row's DRC
+alone 2 h 57 min in run r09.
 
 Each flow stage runs at a fixed thread count (`doc/flow.rst`, Thread counts)
 and reruns when the content of its inputs changes, not their dates
