@@ -92,15 +92,29 @@ alone, so that no start cell changes size:
 
 The session times the flow SDC (``scan_en`` free with its 3.3 ns budget),
 whose worst path is not sign-off's, and the buffering moves changed
-nothing. The setup miss therefore stays as the first round left it.
+nothing. ``make signoff-eco SIGNOFF_AFU_JOBS=6 SIGNOFF_FLAGS=--record`` on
+the second round's layout:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 382 s
+   FAIL  electrical   19 of 20 items passed, 684 s
+           fail pending/fanout/*: nothing fails under the pending row afu_eco:electrical:fanout/*: remove the row
+   OPEN  slack        38 of 39 items passed, 689 s
+           fail setup/func/slow_1p08V_125C: -0.1451 ns (at least 0), u_align/corr_half$_DFFE_PN0P_/Q to u_align/shifts[70]$_DFFE_PN0P_/D; 8 of 10938 endpoints miss, by 0.5306 ns in all
+
+The fanout now passes, and its pending row was removed after this run. The
+setup miss stays as the first round left it. The next attempt must shorten
+that start net's route or isolate the critical load with a buffer placed by
+hand; resizing the ``a21oi_1`` would move or change a start cell, which the
+frozen table forbids.
 
 What was not run
 ----------------
 
-- A whole sign-off of the second round's layout, the release 1.1 views from
-  it, the row on them, the row's sign-off and flat timing, and the
-  ``--release`` runs. The views and the row's layout of this run came from
-  the first round.
+- The release 1.1 views of the second round, the row on them, the row's
+  sign-off and flat timing, and the ``--release`` runs. The row's layout of
+  this run came from the first round's views.
 - The first round was not run again after its settings moved from the
   recipe into ``SKIPPED_SETTINGS`` (same values); its stamp and outputs were
   brought up to date by hand.

@@ -15,16 +15,16 @@ the routed database of release 1.0 (`doc/flow.rst`, Release 1.1 ECO stage).
 
 ![afu release 1.1, the ECO's cells in red](runs/r10_eco/afu_skipped_round1_small.png)
 
-Status of release 1.1: not signed off. In run r10 (commit 4c42209 for the
-first ECO round) the ECO's sign-off (`signoff/afu_eco.toml`) passed 29
+Status of release 1.1: not signed off. In run r10 the ECO's sign-off
+(`signoff/afu_eco.toml`) of the first ECO round (commit 4c42209) passed 29
 checks, the frozen table among them (107 cells added, none moved, resized
 or removed), and failed two: setup at the slow corner, -0.145 ns at eight
 `u_align` endpoints behind a start net that the ECO's routing lengthened,
-and the fanout of one copied cell (20 of 8). A second round on sign-off's
-parasitics (`skipped_repair.tcl`) mends the fanout; its setup repair by
-buffering alone left the path as it was. Both misses stand in
-`signoff/pending` with their figures. The row has not been signed off on
-the release 1.1 views. See Release 1.1 below.
+and the fanout of one copied cell (20 of 8). The second round on sign-off's
+parasitics (`skipped_repair.tcl`, commit 4d17c15) mends the fanout; its
+setup repair by buffering alone left the path at -0.145 ns, which stands in
+`signoff/pending`. The row has not been signed off on the release 1.1
+views. See Release 1.1 below.
 
 Release 1.0 (run r09, commit fb4673c) stays signed off: both levels say
 SIGNOFF PASS under `--release`. Run r10 rebuilt its database from an empty
@@ -100,11 +100,10 @@ views).
 
 Open:
 
-- Release 1.1 is not signed off: setup -0.145 ns at the slow corner and the
-  fanout of one copied cell on the ECO's first round (`signoff/pending`);
-  the second round's layout has not had a whole sign-off run, nor have the
-  release 1.1 views from it, the row on them, its flat timing or the
-  `--release` runs.
+- Release 1.1 is not signed off: setup -0.145 ns at the slow corner on
+  both ECO rounds (`signoff/pending`, with its cause). The release 1.1 views
+  of the second round, the row on them, the row's sign-off and flat timing
+  and the `--release` runs have not been run.
 - Bench gaps in `signoff/pending`: four surviving mutants that no port
   shows, and `LANES` = 1 not simulated.
 
@@ -126,9 +125,9 @@ Run r10 (figures of the first ECO round, sign-off of `afu_eco` at 6 jobs):
 |---|---|---|---|
 | cells added, moved, removed | at most 250, 0, 0 | 107 (16 flops, 60 copied cone cells, 18 read-path gates, 13 chain buffers), 0, 0; 315 nets rerouted | sign-off, frozen and goals |
 | equivalence with the resynthesized patched RTL | proved | passes | sign-off, equiv |
-| setup, slow corner | 0 ns | -0.145 ns (`u_align/corr_half` to `shifts[70]`, 8 endpoints) | sign-off, slack |
+| setup, slow corner | 0 ns | -0.145 ns (`u_align/corr_half` to `shifts[70]`, 8 endpoints), the same in the second round | sign-off, slack |
 | hold | 0 ns | +0.060 ns (shift, fast); functional +0.092 ns (fast) | sign-off, slack |
-| fanout | 8 | one copied cell drives 20 | sign-off, electrical |
+| fanout | 8 | one copied cell drives 20; second round: passes (3 buffers) | sign-off, electrical |
 | insertion window and skew at every flop, slow corner | 2.1 to 2.7 ns, 0.6 ns | `clk` 5,181 flops at 2.396 to 2.664 ns, skew 0.267 ns | `make check-clock-tree-signoff-eco` |
 | scan chains | 8, balanced within one flop | 5 x 659 and 3 x 658, every flop on a chain; shift simulation passes | `make check-scan-shift-eco` |
 | four-state simulation | no X on a control output | passes | `make check-four-state-eco` |
