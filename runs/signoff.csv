@@ -17,6 +17,24 @@ afu,setup_slack_ns,0.13195
 afu,synth_cells,47497
 afu,timed_endpoints,29179
 afu,wire_length_um,2.90173e+06
+afu_eco,align_cycles_per_two_lanes,305
+afu_eco,bench_align_cycles,305
+afu_eco,bench_dwell_cycles,26328
+afu_eco,bench_lanes,2
+afu_eco,cell_area_um2,874768
+afu_eco,core_area_um2,2.47867e+06
+afu_eco,die_area_um2,2.52751e+06
+afu_eco,dwell_cycles_per_two_lanes,26328
+afu_eco,excepted_endpoints,2194
+afu_eco,exceptions,12
+afu_eco,hold_slack_ns,0.059988
+afu_eco,max_delays_ns,33.333
+afu_eco,period_ns,8.333
+afu_eco,power_mw,60.4078
+afu_eco,setup_slack_ns,-0.145104
+afu_eco,synth_cells,48085
+afu_eco,timed_endpoints,29291
+afu_eco,wire_length_um,2.91862e+06
 afu_row,bench_align_cycles,305
 afu_row,bench_dwell_cycles,26328
 afu_row,bench_lanes,2

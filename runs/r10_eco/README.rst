@@ -103,7 +103,14 @@ the second round's layout:
    OPEN  slack        38 of 39 items passed, 689 s
            fail setup/func/slow_1p08V_125C: -0.1451 ns (at least 0), u_align/corr_half$_DFFE_PN0P_/Q to u_align/shifts[70]$_DFFE_PN0P_/D; 8 of 10938 endpoints miss, by 0.5306 ns in all
 
-The fanout now passes, and its pending row was removed after this run. The
+The run ended ``SIGNOFF FAIL afu_eco (not signed off): 29 passed; failed:
+electrical; open: slack``, the failure being the pending row that nothing
+failed under any more. The fanout passes, and that row was removed after
+this run, which leaves the ECO OPEN on setup alone. Every other check
+passed, frozen and goals with 110 cells added (the 3 fanout buffers), none
+moved, resized or removed, 323 nets rerouted; hold +0.060 ns, IR 0.103% at
+60.4 mW, DRC 0, LVS, mutants 29 of 30 and 20 of 20. runs/signoff.csv holds
+this run's figures of ``afu_eco``. The
 setup miss stays as the first round left it. The next attempt must shorten
 that start net's route or isolate the critical load with a buffer placed by
 hand; resizing the ``a21oi_1`` would move or change a start cell, which the

@@ -123,7 +123,7 @@ Run r10 (figures of the first ECO round, sign-off of `afu_eco` at 6 jobs):
 
 | target | limit | measured, first round | check |
 |---|---|---|---|
-| cells added, moved, removed | at most 250, 0, 0 | 107 (16 flops, 60 copied cone cells, 18 read-path gates, 13 chain buffers), 0, 0; 315 nets rerouted | sign-off, frozen and goals |
+| cells added, moved, removed | at most 250, 0, 0 | 107 (16 flops, 60 copied cone cells, 18 read-path gates, 13 chain buffers), 0, 0; second round 110 (3 fanout buffers), 0, 0 | sign-off, frozen and goals |
 | equivalence with the resynthesized patched RTL | proved | passes | sign-off, equiv |
 | setup, slow corner | 0 ns | -0.145 ns (`u_align/corr_half` to `shifts[70]`, 8 endpoints), the same in the second round | sign-off, slack |
 | hold | 0 ns | +0.060 ns (shift, fast); functional +0.092 ns (fast) | sign-off, slack |
