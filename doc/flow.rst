@@ -190,6 +190,30 @@ are legalized, and the stage stops if a start cell has moved or changed.
 The touched nets are routed again with antenna repair, fill is placed, and
 the ORFS finish stage writes the final database and GDS.
 
+A second round, ``flow/scripts/skipped_repair.tcl`` (flow variant
+``skipped_repair``), starts from the first round's final database with the
+parasitics that sign-off extracts from it (``signoff run
+signoff/afu_eco.toml -D layout=skipped --only parasitics``), since the first
+round's session had none for its new nets. It removes the fill and then:
+
+- passes the loads of a net that a new cell drives over the fanout limit,
+  in groups of seven by position, to buffers placed among them;
+- gives the start net of ``u_align/_2426_`` (``sg13g2_a21oi_1``) a
+  ``sg13g2_buf_4`` placed at its driver, which takes the net's three loads.
+  The first round's routing took that net again on a longer route (58 to
+  85 fF on sign-off's parasitics), and its stage slowed by 0.25 ns at the
+  slow corner, so that setup missed by 0.145 ns at ``u_align/shifts[70]``
+  in run r10; the loads stand 314 um from the driver. The buffer leaves the
+  ``a21oi_1`` a short wire and drives the long one;
+- repairs setup by buffering alone (no start cell may change size) and hold
+  with the first round's margin, on the flow SDC.
+
+Start cells are locked while the new buffers are legalized, the stage stops
+if one has moved or changed, and the touched nets are routed again as in
+the first round. The session's timer has the first round's parasitics on
+the old nets and none on the new ones, so it cannot judge the long net's
+buffer; sign-off of the second round's layout does.
+
 Thread counts
 -------------
 

@@ -36,10 +36,11 @@ global_route -start_incremental
 # buffers beside them.
 set fanout_limit $::env(AFU_SKIPPED_FANOUT)
 set buffer_count 0
-proc repair_buffer {net loads} {
+proc repair_buffer {net loads {master_name ""} {location ""}} {
   set name skipped_repair_buffer$::buffer_count
   incr ::buffer_count
-  set master [[ord::get_db] findMaster $::env(AFU_SKIPPED_BUFFER)]
+  if {$master_name eq ""} { set master_name $::env(AFU_SKIPPED_BUFFER) }
+  set master [[ord::get_db] findMaster $master_name]
   set buffer [odb::dbInst_create $::block $master $name]
   set output [odb::dbNet_create $::block ${name}_y]
   [$buffer findITerm A] connect $net
@@ -53,8 +54,10 @@ proc repair_buffer {net loads} {
     $pin disconnect
     $pin connect $output
   }
-  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  if {$location eq ""} { set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] }
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 foreach net [$block getNets] {
@@ -79,6 +82,27 @@ foreach net [$block getNets] {
   if {[llength $group] > 0} { repair_buffer $net $group; incr groups }
   puts "REPAIR fanout: [$net getName] drove [llength $loads] loads, now $groups buffers"
 }
+
+# LONG START NETS
+# A start cell whose net the first round's routing lengthened drives it through a buffer placed at
+# the driver, which legalization moves to the nearest free site. u_align/_2426_ (a21oi_1) stands
+# 314 um from its three loads; with 85 fF it took 0.97 ns and missed setup by 0.145 ns at
+# u_align/shifts[70] on sign-off's parasitics of the first round (run r10). The buffer leaves the
+# a21oi_1 a few femtofarads and drives the long wire itself.
+set long_nets {u_align/_2426_ Y sg13g2_buf_4}
+foreach {driver output master_name} $long_nets {
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} { error "long start net: no cell $driver" }
+  set net [[$inst findITerm $output] getNet]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} { lappend loads $pin }
+  }
+  set box [$inst getBBox]
+  set buffer [repair_buffer $net $loads $master_name [list [$box xMin] [$box yMin]]]
+  puts "REPAIR long net: [$net getName] of $driver, [llength $loads] loads now on [$buffer getName] ($master_name)"
+}
+repair_report "long start nets buffered"
 
 # SETUP AND HOLD
 # Setup is repaired by buffering alone, so that start cells keep their size.
