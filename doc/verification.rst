@@ -405,10 +405,13 @@ bit 8 of the SKIPPED read set                          all twelve
 version 3 in ID                                        all twelve
 =====================================================  ===============================
 
-Not verified for release 1.1:
+Not verified, or verified only in part, for release 1.1:
 
 - Only the default draw of mutants was run.
-- Gate-level runs on the netlist of the ECO have not been run.
+- Gate-level runs: sign-off's gatesim check runs the patched bench's twelve
+  runs on the resynthesized netlist and on the ECO's final netlist, each
+  from the seeds seed1, seed2, seed3 and ones (run r11: 24 of 24 items
+  pass). No other gate-level run was made.
 - In the macro's runs at the default seed the reference was never wider than
   one value, so no run checks in which cycle after the release of ``rst_n``
   the count starts.
