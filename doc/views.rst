@@ -291,6 +291,16 @@ the worst hold slack 0.441 ns (slow) and 0.140 ns (fast). The bounded
 crossing from ``scan_in[3]`` keeps 67 ps of setup flat at the slow corner;
 it is read only in test mode, where every flop runs on ``clk``.
 
+On release 1.1's views (run r11, commit 39025bb: the ECO's second round and
+the row routed on its views) ``make check-views`` passes at all three
+corners with 650 arcs each; the worst output arc is 8.1 ps early at the
+slow corner (``rp_rdata[21]`` falling), 5.9 ps at the typical and 4.1 ps at
+the fast one. ``make check-flat-row`` passes: outside the bounded rows the
+views read from 0.560 ns pessimistic to 0.144 ns optimistic against flat,
+the bounded ``scan_in[3]`` crossing keeps 67 ps of setup flat at the slow
+corner, and in shift mode the worst hold slack is 0.443 ns (slow) and
+0.161 ns (fast).
+
 Three faults were found on the way and mended: without the derated checks,
 ``make check-flat-row`` read the views up to 0.52 ns optimistic on the
 register port; with one latency for setup and hold, 0.32 ns on the scan

@@ -129,3 +129,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 0
      - 874,740
      - `r10 <r10_eco/README.rst>`_
+   * - r11
+     - 39025bb
+     - release 1.1 build: ECO second round with a buffer on a lengthened start net, views of it, the row on them, plain and release sign-off of ``afu_eco`` and ``afu_row``
+     - +0.130 at sign-off
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 874,782
+     - `r11 <r11_release11/README.rst>`_

@@ -21,17 +21,17 @@ afu_eco,align_cycles_per_two_lanes,305
 afu_eco,bench_align_cycles,305
 afu_eco,bench_dwell_cycles,26328
 afu_eco,bench_lanes,2
-afu_eco,cell_area_um2,874768
+afu_eco,cell_area_um2,874782
 afu_eco,core_area_um2,2.47867e+06
 afu_eco,die_area_um2,2.52751e+06
 afu_eco,dwell_cycles_per_two_lanes,26328
 afu_eco,excepted_endpoints,2194
 afu_eco,exceptions,12
-afu_eco,hold_slack_ns,0.059988
+afu_eco,hold_slack_ns,0.059902
 afu_eco,max_delays_ns,33.333
 afu_eco,period_ns,8.333
-afu_eco,power_mw,60.4078
-afu_eco,setup_slack_ns,-0.145104
+afu_eco,power_mw,60.4077
+afu_eco,setup_slack_ns,0.130299
 afu_eco,synth_cells,48085
 afu_eco,timed_endpoints,29291
 afu_eco,wire_length_um,2.91862e+06
@@ -43,11 +43,11 @@ afu_row,core_area_um2,1.04365e+07
 afu_row,die_area_um2,1.04789e+07
 afu_row,excepted_endpoints,72
 afu_row,exceptions,12
-afu_row,hold_slack_ns,0.054885
+afu_row,hold_slack_ns,0.056291
 afu_row,max_delays_ns,33.333
 afu_row,period_ns,8.333
-afu_row,power_mw,241.71
-afu_row,setup_slack_ns,0.898232
+afu_row,power_mw,242.127
+afu_row,setup_slack_ns,0.898428
 afu_row,synth_cells,0
 afu_row,timed_endpoints,866
 afu_row,wire_length_um,68017.6

@@ -13,18 +13,20 @@ Release 1.1 adds SKIPPED, a count of the profiles that pass through
 uncaptured between two dwells (register 0x1C, ID version 2), as an ECO on
 the routed database of release 1.0 (`doc/flow.rst`, Release 1.1 ECO stage).
 
-![afu release 1.1, the ECO's cells in red](runs/r10_eco/afu_skipped_round1_small.png)
+![afu release 1.1, the ECO's cells in red](runs/r11_release11/afu_skipped_small.png)
 
-Status of release 1.1: not signed off. In run r10 the ECO's sign-off
-(`signoff/afu_eco.toml`) of the first ECO round (commit 4c42209) passed 29
-checks, the frozen table among them (107 cells added, none moved, resized
-or removed), and failed two: setup at the slow corner, -0.145 ns at eight
-`u_align` endpoints behind a start net that the ECO's routing lengthened,
-and the fanout of one copied cell (20 of 8). The second round on sign-off's
-parasitics (`skipped_repair.tcl`, commit 4d17c15) mends the fanout; its
-setup repair by buffering alone left the path at -0.145 ns, which stands in
-`signoff/pending`. The row has not been signed off on the release 1.1
-views. See Release 1.1 below.
+Status of release 1.1, run r11 at commit 39025bb: the ECO's configuration
+(`signoff/afu_eco.toml`) says SIGNOFF PASS, plain and under `--release`: 111
+cells added, none moved, resized or removed, setup +0.130 ns and hold +0.060
+ns, every own check passing. The row on the release 1.1 views (`afu_row`) is
+not signed off: its plain run passed 28 checks, the levels check among them
+(it reads the ECO's PASS), and failed DRC, whose longest part (the kit's
+extra rules, one KLayout process) had not finished when the default time-out
+of 180 minutes stopped it. The row's configuration now allows five times the
+base time-out. Its `--release` run was still in that DRC part when this was
+written. The runs were made target by target in the working checkout on the
+cache of run r10, not as one `make signoff` from a clean clone
+(`runs/r11_release11`). See Release 1.1 below.
 
 Release 1.0 (run r09, commit fb4673c) stays signed off: both levels say
 SIGNOFF PASS under `--release`. Run r10 rebuilt its database from an empty
@@ -98,12 +100,16 @@ configuration, the abstract blocked over the whole outline, and every own
 check of the ECO's first round (clock tree, layout, scan shift, four-state,
 views).
 
+Closed in run r11: the ECO's setup miss (a buffer at the driver of the
+start net that the first round's routing lengthened, now +0.130 ns), the
+ECO's sign-off plain and under `--release`, the release 1.1 views from the
+second round, the row's layout on them and its flat timing, and `make
+handoff` of release 1.1.
+
 Open:
 
-- Release 1.1 is not signed off: setup -0.145 ns at the slow corner on
-  both ECO rounds (`signoff/pending`, with its cause). The release 1.1 views
-  of the second round, the row on them, the row's sign-off and flat timing
-  and the `--release` runs have not been run.
+- The row of release 1.1 is not signed off: its DRC ran into sign-off's time-out in run r11 (plain and `--release`), and must run again with the new allowance. Every other check of the row passed in the plain run.
+- Release 1.1 has not been built as one `make signoff` and `make release` from a clean clone at one commit.
 - Bench gaps in `signoff/pending`: four surviving mutants that no port
   shows, and `LANES` = 1 not simulated.
 
@@ -119,25 +125,33 @@ the start is release 1.0's database before fill) and goals of at most 250
 cells added and none moved or removed. The row (`design.json`) reads the
 patched RTL and the release 1.1 views.
 
-Run r10 (figures of the first ECO round, sign-off of `afu_eco` at 6 jobs):
+Run r11, commit 39025bb (sign-off of `afu_eco` at 6 jobs, of `afu_row` at 8):
 
-| target | limit | measured, first round | check |
+| target | limit | measured | check |
 |---|---|---|---|
-| cells added, moved, removed | at most 250, 0, 0 | 107 (16 flops, 60 copied cone cells, 18 read-path gates, 13 chain buffers), 0, 0; second round 110 (3 fanout buffers), 0, 0 | sign-off, frozen and goals |
+| cells added, moved, resized, removed | at most 250, 0, 0, 0 | 111 (16 flops, 60 copied cone cells, 18 read-path gates, 13 chain buffers, 3 fanout buffers, 1 buffer on a long start net), 0, 0, 0; 326 nets routed again | sign-off, frozen and goals |
+| ports, pins, pin order, outline, placement | unchanged | 0 changes each | sign-off, frozen |
 | equivalence with the resynthesized patched RTL | proved | passes | sign-off, equiv |
-| setup, slow corner | 0 ns | -0.145 ns (`u_align/corr_half` to `shifts[70]`, 8 endpoints), the same in the second round | sign-off, slack |
-| hold | 0 ns | +0.060 ns (shift, fast); functional +0.092 ns (fast) | sign-off, slack |
-| fanout | 8 | one copied cell drives 20; second round: passes (3 buffers) | sign-off, electrical |
-| insertion window and skew at every flop, slow corner | 2.1 to 2.7 ns, 0.6 ns | `clk` 5,181 flops at 2.396 to 2.664 ns, skew 0.267 ns | `make check-clock-tree-signoff-eco` |
+| setup WNS, slow corner | 0 ns | +0.130 ns (`u_focus` lane 1, as in release 1.0) | sign-off, slack |
+| hold WNS | 0 ns | +0.060 ns (shift, fast, `u_regs/done_reg` to `u_done_sync`); functional +0.094 ns (fast) | sign-off, slack |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner | sign-off, electrical |
+| insertion window and skew at every flop, slow corner | 2.1 to 2.7 ns, 0.6 ns | `clk` 5,181 flops at 2.398 to 2.666 ns, skew 0.267 ns; `reg_clk` 2.565 to 2.572 ns (sign-off's parasitics) | `make check-clock-tree-signoff-eco` |
+| SRAM clock lead | 0.6 to 1.0 ns | 0.692 to 0.877 ns | `make check-clock-tree-signoff-eco` |
 | scan chains | 8, balanced within one flop | 5 x 659 and 3 x 658, every flop on a chain; shift simulation passes | `make check-scan-shift-eco` |
 | four-state simulation | no X on a control output | passes | `make check-four-state-eco` |
 | IR drop, DRC, LVS | 2%, clean | 0.103% at 60.4 mW, 0 markers, passes | sign-off |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 98.95%; 29 of 30 and 20 of 20 | sign-off |
-| views against the macro | 3% | 650 arcs a corner pass | `make check-views` |
+| views against the macro | 3% | 650 arcs a corner within 3% or 5 ps | `make check-views` |
+| row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.560 ns pessimistic to 0.144 ns optimistic; worst flat slack +0.067 ns (bounded `scan_in[3]` crossing); shift hold +0.161 ns (fast) | `make check-flat-row` |
+| row: setup, hold | 0 ns | setup +0.898 ns (slow), hold +0.056 ns (fast, output hold at `eo_q[13]`) | sign-off of `afu_row`, plain |
+| row: LVS, IR | clean, 1% | LVS passes; 0.125% at 242.1 mW | sign-off of `afu_row`, plain |
+| row: DRC | clean | not judged: the extra rules' longest part passed the 180-minute time-out (the check fails) | sign-off of `afu_row`, plain |
+| row: coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 99.25%; 28 of 30 and 19 of 20 | sign-off of `afu_row`, plain |
 
-The release 1.1 views of run r10 came from the first round; the row's
-layout was built on them, and neither the row's sign-off nor its flat
-timing was run. `runs/r10_eco` has the record.
+![afu_row of release 1.1](runs/r11_release11/afu_row_final_small.png)
+
+Run r10 had the first ECO round's figures and the setup miss that run r11
+mended; `runs/r10_eco` and `runs/r11_release11` have the records.
 
 ## Release 1.0
 
@@ -219,7 +233,10 @@ command. Only its SIGNOFF PASS signs the design off.
 cores, measured in parts in run r10: release 1.0's flow from synthesis to
 GDS 3 h 30 min at 8 threads, the ECO's first round 30 min, the sign-off runs
 of `afu` and `afu_eco` about 30 min each at 5 and 6 jobs, and the row's DRC
-alone 2 h 57 min in run r09.
+alone 2 h 57 min in run r09. In run r11 the ECO's first round took 25 min,
+its second round 30 min with sign-off's extraction, the views 10 min, the
+row's layout 2 min, and the row's sign-off ran over 3 h, its DRC stopped by
+the time-out (`runs/r11_release11`).
 
 Each flow stage runs at a fixed thread count (`doc/flow.rst`, Thread counts)
 and reruns when the content of its inputs changes, not their dates
