@@ -205,7 +205,21 @@ The release run caught all seven faults, the two marked for a release
 figures equal those that the plain run recorded.
 
 ``make release-row`` (8 jobs, started once the ECO's release run had
-ended) was still in the same DRC part when this record was written.
+ended, 3 h 12 min):
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 11660 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../afu_row.release/drc/extra4.log
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL afu_row (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, goals, faults
+
+The same DRC part stopped at the same time-out; every other check passed,
+and the release run's figures equal the plain run's.
+
+``make handoff`` at commit e704be5 gave the 18 files of the hand-off with
+``MANIFEST.tsv`` naming that commit with no uncommitted change.
 
 What was not run
 ----------------

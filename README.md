@@ -23,8 +23,8 @@ not signed off: its plain run passed 28 checks, the levels check among them
 (it reads the ECO's PASS), and failed DRC, whose longest part (the kit's
 extra rules, one KLayout process) had not finished when the default time-out
 of 180 minutes stopped it. The row's configuration now allows five times the
-base time-out. Its `--release` run was still in that DRC part when this was
-written. The runs were made target by target in the working checkout on the
+base time-out. Its `--release` run passed 29 checks and stopped at the same
+time-out. The runs were made target by target in the working checkout on the
 cache of run r10, not as one `make signoff` from a clean clone
 (`runs/r11_release11`). See Release 1.1 below.
 
