@@ -406,9 +406,10 @@ every scan flop and the test enable of every clock gate. Scan shift is
 ``clk`` at 25 MHz (40 ns).
 
 Every flop of the macro is on one of eight chains, from ``scan_in[c]`` to
-``scan_out[c]``. In run r09 the chains hold 5,253 flops, 657 in each of
-chains 0 to 4 and 656 in each of chains 5 to 7. No chain ends on the first
-stage of a synchronizer. The SRAMs are on no chain.
+``scan_out[c]``. In release 1.1 (run r11, ``make check-scan-shift-eco``) the
+chains hold 5,269 flops, 659 in each of chains 0 to 4 and 658 in each of
+chains 5 to 7. No chain ends on the first stage of a synchronizer. The SRAMs
+are on no chain.
 
 The scan chain description is ``afu_scan_chains.tsv`` among the views, the
 file that ``flow/scripts/scan_stitch.tcl`` writes at placement
@@ -462,7 +463,7 @@ eight chains on the row's own ports ``iK_scan_in[7:0]`` and
 gives 32 chains at the row's south edge. ``test_mode`` and ``scan_en`` are
 shared ports that reach the four instances through mirrored trees. A chip
 that joins chain c of instance K to chain c of instance K+1 gets eight
-chains of 2,628 or 2,624 flops, and must time each link in shift itself.
+chains of 2,636 or 2,632 flops, and must time each link in shift itself.
 
 
 SRAMs

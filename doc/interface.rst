@@ -52,8 +52,9 @@ Every ``eo_`` output equals its ``wi_`` input two ``clk`` cycles earlier,
 whatever the block is doing, except that ``eo_valid``, ``eo_sop`` and
 ``eo_eod`` are low while the core is in reset. The core leaves reset through
 a two-flop synchronizer, so after ``rst_n`` rises these outputs stay low for
-three ``clk`` edges and follow the input from the fourth. The stream has no
-backpressure.
+three ``clk`` edges and follow the input from the fourth. In test mode the
+reset synchronizer is passed, and they follow the input from the second
+edge. The stream has no backpressure.
 
 Image stream
 ~~~~~~~~~~~~
@@ -77,7 +78,7 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``rp_ack``. The host may raise ``rp_req`` again in the
    next cycle.
 
-An access takes about 12 ``reg_clk`` cycles, since the request and the
+An access takes about 10 ``reg_clk`` cycles, since the request and the
 acknowledge each cross two synchronizers. ``rp_done`` is STATUS.DONE,
 synchronized to ``reg_clk``.
 
@@ -86,7 +87,7 @@ Registers
 
 Reads have no side effect, and a write of the same value twice has the same
 effect as one. Unlisted addresses read as zero and ignore writes. Unlisted
-bits read as zero.
+bits read as zero and ignore writes.
 
 =======  ============  ====  =====================================================
 address  name          type  fields
@@ -100,7 +101,8 @@ address  name          type  fields
 0x10     STATUS        RO    see below
 0x14     ALIGN_CYCLES  RO    [15:0] longest alignment time of the current or last
                              dwell, in ``clk`` cycles
-0x18     PRESENT       RO    [31:0] bit p is set when pulse p was captured
+0x18     PRESENT       RO    [31:0] bit p is set when the capture of pulse p
+                             ends
 0x1C     SKIPPED       RO    [7:0] profiles lost before the current or last
                              dwell, saturating at 255, reset 0 (release 1.1)
 0x20     SHIFT0        RO    byte j: shift of pulse j, signed (-8 to +8)
@@ -112,6 +114,8 @@ address  name          type  fields
                              ``rp_rdata`` of that answer is undefined. Writing
                              1 clears it.
 =======  ============  ====  =====================================================
+
+Every register but ID reads zero after the reset of its domain.
 
 SHIFTn holds the shifts of pulses 4n to 4n + 3, pulse 4n in bits [7:0]. An
 absent pulse reads 0. RP_STATUS lives in the front end and is reset by
@@ -138,15 +142,16 @@ bits     name         meaning
 [6]      OVERRUN      a profile of the current or last dwell was not captured
                       because its envelope half was busy
 [15:8]   DWELLS       completed dwells, modulo 256
-[21:16]  PULSES       pulses of the current or last dwell (0 to 32)
+[21:16]  PULSES       pulses of the current or last dwell (0 to 32), counted
+                      at the pulse's ``wi_sop``
 [31:24]  EXTRA        profiles beyond the 32nd, up to and including the one
                       with ``wi_eod``, saturating
 =======  ===========  =========================================================
 
 SHORT, OVERRUN, PULSES, EXTRA, ALIGN_CYCLES, PRESENT and the shifts are
-cleared when a dwell's capture starts. ARM during capture drops the profile
-being captured (it is not present and has no shift), while the alignment
-jobs already in flight still record their shifts and ALIGN_CYCLES.
+cleared when a dwell's capture starts. ARM during capture drops the pulse
+whose capture has not ended (it is not present and has no shift), while the
+alignment jobs already in flight still record their shifts and ALIGN_CYCLES.
 
 Skipped profiles
 ~~~~~~~~~~~~~~~~
@@ -177,11 +182,12 @@ EXTRA while it is aligned and processed, and after DONE, until the next
 
 The host can check SKIPPED from its own counts. With S the number of valid
 ``wi_sop`` from one capture start (inclusive) to the next (exclusive), and
-PULSES and EXTRA as they read just before the next start, that start
-copies min(255, S - PULSES - EXTRA). Neither PULSES nor EXTRA changes
-after the ``wi_eod`` that precedes a start, so the host can read them
-between the two. For the first start after the core reset, S counts from
-the reset, and PULSES and EXTRA are 0.
+PULSES and EXTRA as they read just before the next start, that start copies
+min(255, S - PULSES - EXTRA). Neither PULSES nor EXTRA changes after the
+``wi_eod`` that precedes a start, so a read between the two, where the gap
+leaves time for one, returns the values that the start uses. For the first
+start after the core reset, S counts from the reset, and PULSES and EXTRA
+are 0.
 
 As an example, take dwells of 64 profiles, 560 cycles apart, with ARM
 written during each processing. Pulses 0 to 31 are captured, profiles 32 to

@@ -135,7 +135,9 @@ profile's number plus one (at most 32). Profiles beyond the 32nd pass
 through uncaptured and are counted in STATUS.EXTRA (saturating at 255), up
 to and including the one that carries ``wi_eod``, also while the dwell is
 processed. A ``wi_eod`` outside a capture only sets the boundary
-flag.
+flag. A pulse's capture ends at its last gate bin, at its ``wi_eod`` or at
+the next ``wi_sop``, whichever comes first, and at its first gate sample
+when it overruns.
 
 A pulse is present when it was captured. Pulses N to 31 are absent, and so
 is a pulse that overran (see below). Every absent pulse reads as zero in
@@ -202,8 +204,9 @@ that pulse's energy accumulation and fix-up are complete. A profile whose
 first gate sample finds its half (p mod 2) still busy is not captured. It
 keeps its pulse number, is absent, and sets the sticky status bit OVERRUN.
 At the stated profile spacing (560 cycles with two lanes) this does not
-happen for any gate start. A capture starts only when both envelope halves
-are free, so pulse 0 is always present.
+happen for any gate start. Below that spacing, which profiles overrun
+depends on the schedule and is not specified. A capture starts only when
+both envelope halves are free, so pulse 0 is always present.
 
 Alignment
 ---------
@@ -403,20 +406,22 @@ and fix-up              ~130                128 REF writes; 64 reads and 64
 The correlation runs 17 lags on the 4 x LANES lane multipliers: lags -8 to
 -1, then 0 to 7, then +8, so three cycles a bin. A lent multiplier returns
 its product three cycles after the operands, from a register in the lane, and
-the correlator adds it to a lag accumulator in the next cycle. It starts at the pulse's
-first gate sample and follows the capture through the count of envelope
-words written, so a profile cut short by the next ``wi_sop`` does not delay
-the next one. The energy accumulation and the fix-up of pulse p run during
-the correlation of pulse p + 1, which has priority on ``u_ref``; together
-they take 324 to 390 cycles a pulse. A pulse of count 0 claims its envelope
-half when its profile ends.
+the correlator adds it to a lag accumulator in the next cycle. It starts at
+the pulse's first gate sample and follows the capture through the count of
+envelope words written, so a profile cut short by the next ``wi_sop`` holds
+the correlator only for the bins that it delivered, three cycles a bin, and
+the next pulse's correlation starts after them. The energy accumulation and
+the fix-up of pulse p run during the correlation of pulse p + 1, which has
+priority on ``u_ref``; together they take 324 to 390 cycles a pulse. A pulse
+of count 0 claims its envelope half when its profile ends.
 
 The alignment time of a pulse runs from the cycle in which the sample that
 ends its capture is on the west pins to the cycle in which its shift is
 recorded. The longest of a dwell is reported in ALIGN_CYCLES and must stay
-within 560 cycles at two lanes. For a pulse of count 0 that had to wait for
-its envelope half, the time is counted from when it takes the half, so it
-reads low by the wait; such a pulse has no samples to align.
+within 560 cycles at two lanes at the stated profile spacing. For a pulse of
+count 0 that had to wait for its envelope half, the time is counted from
+when it takes the half, so it reads low by the wait; such a pulse has no
+samples to align.
 
 Processing, from the last aligned pulse, with two lanes:
 
@@ -437,8 +442,12 @@ total                                         25,900
 
 Bank reads and writes of one step are interleaved so that a bank that is
 read in one cycle is written in the next, with an odd read-to-write
-latency. The correction never holds a pulse in flops. The limit is 28,000
-cycles at two lanes.
+latency. The correction never holds a pulse in flops.
+
+The dwell time runs from the cycle in which the sample that ends the last
+pulse's capture is on the west pins to the transfer of the last magnitude,
+with ``res_ready`` high. At the stated profile spacing it must stay within
+28,000 cycles at two lanes.
 
 Lane count
 ~~~~~~~~~~
@@ -446,7 +455,9 @@ Lane count
 A bank access moves two samples, so a pulse pair gives two products a
 cycle, and a butterfly pair needs four accesses. A third lane would stand
 idle, so ``LANES`` is 1 or 2. With one lane the correlation takes five
-cycles a bin and each processing step about twice as long.
+cycles a bin and each processing step about twice as long. With one lane
+the stated profile spacing is 1,120 cycles, ALIGN_CYCLES stays within 1,120
+cycles and the dwell time within 56,000.
 
 Clocks, resets and test
 -----------------------
@@ -483,8 +494,9 @@ synchronized copy of the other's reset state.
   ``res_valid`` are low, nothing is captured, and a register request waits
   unanswered until the core is out of reset. All core registers return to
   their reset values, and DONE is low.
-- While the front end is in reset, ``rp_ack`` is low. The core is not
-  disturbed, and a transfer that it had started completes on its side.
+- While the front end is in reset, ``rp_ack`` and ``rp_done`` are low. The
+  core is not disturbed, and a transfer that it had started completes on its
+  side.
 - The host lowers ``rp_req`` during a register-port reset. A request raised
   after ``reg_rst_n`` rises, even at the first ``reg_clk`` edge, is new: it
   waits until both domains are out of reset and is executed once.

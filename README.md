@@ -45,7 +45,7 @@ ran in a clean clone of fb4673c.
 |---|---|---|---|
 | lanes | 1 or 2 | 2 | bench `test=workload` |
 | alignment time per profile (two lanes) | 560 cycles | 305 | bench `test=workload` |
-| dwell time after the last profile (two lanes) | 28,000 cycles | 26,328 | bench `test=workload` |
+| dwell time (two lanes) | 28,000 cycles, from the sample that ends the last pulse's capture | 26,328, from the last sample of the last profile on the west pins to the last magnitude's transfer | bench `test=workload` |
 | stream latency, identical in every instance | at most 3 cycles | 2 register stages on all 35 stream pins | `make check-layout`, r09 |
 | cells (planned size in the specification) | about 32,000 in the requirements | 44,497 logic cells synthesized (47,497 with buffers), 59,092 in the final layout without fillers (breakdown in the run records of r08 and r09) | r09 |
 | outline (locked at RTL freeze) | die at most 2,527,511 um2 | 1,878.24 x 1,345.68 um (2,527,510 um2), the frozen outline | sign-off goals, r09 |
