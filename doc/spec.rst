@@ -545,8 +545,11 @@ Size
 The plan put the block at about 32,000 cells. The first synthesis at
 ``LANES`` = 2 (run record r00) gave 43,617 cells and 4,963 flops, with
 591,375 um2 of cell area, not counting 3,088 buffers that synthesis leaves
-and the flow removes. The planned size is corrected to that count. The
-lanes are most of the difference:
+and the flow removes. Sign-off judges the synthesized count, buffers
+included, against 48,000, 1.5 times the requirements' 32,000 cells.
+Release 1.0 synthesizes 47,497 (run r09); release 1.1's patched RTL
+synthesizes 48,085 (run r11), 85 over, an open item. The lanes are most of
+the difference from the requirements' count:
 
 ==============================  ======  =======  =========
 unit                            cells   flops    um2
