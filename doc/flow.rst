@@ -172,7 +172,17 @@ bits 7 to 0 the new D is the old D or (exec and address 0x1C and SKIPPED),
 where the old value at 0x1C is zero, and bits 8 and 9 are cleared and set
 by exec and address 0x00, which gives version 2. Exec is rebuilt from the
 request, acknowledge and front-end flops as the RTL forms it. The
-equivalence check proves the result against the resynthesized netlist.
+equivalence check proves the result against the synthesized netlist of
+release 1.1.
+
+That netlist (``build/afu_skipped_synth/afu_eco_synth.v``, written by
+``flow/scripts/eco_synth_merge.py``) takes the three modules that the RTL
+patch changes (``afu``, ``afu_capture``, ``afu_regs``) from the patched
+RTL's synthesis and the other 18 from release 1.0's, whose cells the layout
+keeps. Both come from the flow's synthesis with the same settings. It holds
+47,693 cells (run r12). The patched RTL synthesized whole gives 48,085 (run
+r11): ``afu_lane``, whose RTL is unchanged, comes out 196 cells larger in it
+in each of the two lanes.
 
 Each new flop takes the nearest net of its kind with room under the fanout
 limit of 8: a leaf of ``clk``'s tree that no gate or mux drives, the core

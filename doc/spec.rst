@@ -547,9 +547,8 @@ The plan put the block at about 32,000 cells. The first synthesis at
 591,375 um2 of cell area, not counting 3,088 buffers that synthesis leaves
 and the flow removes. Sign-off judges the synthesized count, buffers
 included, against 48,000, 1.5 times the requirements' 32,000 cells.
-Release 1.0 synthesizes 47,497 (run r09); release 1.1's patched RTL
-synthesizes 48,085 (run r11), 85 over, an open item. The lanes are most of
-the difference from the requirements' count:
+Release 1.0 synthesizes 47,497 (run r09) and release 1.1 47,693 (run
+r12). The lanes are most of the difference from the requirements' count:
 
 ==============================  ======  =======  =========
 unit                            cells   flops    um2

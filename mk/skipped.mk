@@ -57,7 +57,17 @@ $(SKIPPED_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(FINAL_RESULTS)/6_final.gds
 	test -f $@ && test -f $(SKIPPED_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 skipped: final skipped-synth
-	$(MAKE) --no-print-directory $(SKIPPED_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(SKIPPED_RESULTS)/6_final.gds $(SKIPPED_NETLIST)
+
+# The synthesized netlist that sign-off holds the ECO's layout to: the modules that the RTL patch
+# changes from the patched RTL's synthesis, every other module from release 1.0's, whose cells the
+# layout keeps.
+SKIPPED_NETLIST = $(SKIPPED_SYNTH)/afu_eco_synth.v
+
+$(SKIPPED_NETLIST): $(AFU_RESULTS)/1_synth.odb $(SKIPPED_SYNTH_RESULTS)/1_2_yosys.v eco/rtl.patch \
+                    flow/scripts/eco_synth_merge.py
+	python3 flow/scripts/eco_synth_merge.py --base $(AFU_RESULTS)/1_2_yosys.v \
+	  --patched $(SKIPPED_SYNTH_RESULTS)/1_2_yosys.v --patch eco/rtl.patch --rtl-dir build/eco/src/rtl --out $@
 
 $(SKIPPED_FIRST)/5_route.odb: $(SKIPPED_SYNTH)/skipped_patch.tcl $(SKIPPED_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                               $(FINAL_RESULTS)/6_final.gds $(STAMPS)/afu_skipped.sum

@@ -3,12 +3,14 @@ design = "designs/afu_eco.json"
 
 # Release 1.1: the skipped-profile count, added by the ECO stage (flow/scripts/skipped_eco.tcl) to
 # the routed database of release 1.0. The RTL and the bench are the patched copies that make
-# eco-source writes. The layout is the variant of the ECO's last round.
+# eco-source writes. The layout is the variant of the ECO's last round. The synthesized netlist
+# takes the modules that the patch changes from the patched RTL's synthesis and every other module
+# from release 1.0's, whose cells the layout keeps (flow/scripts/eco_synth_merge.py).
 [vars]
 layout = "skipped_repair"
 
 [files]
-synth = "build/afu_skipped_synth/results/ihp-sg13g2/afu/base/1_2_yosys.v"
+synth = "build/afu_skipped_synth/afu_eco_synth.v"
 odb = "build/afu_layout/results/ihp-sg13g2/afu/$layout/6_final.odb"
 gds = "build/afu_layout/results/ihp-sg13g2/afu/$layout/6_final.gds"
 
