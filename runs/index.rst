@@ -139,3 +139,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 0
      - 874,782
      - `r11 <r11_release11/README.rst>`_
+   * - r12
+     - a58539d
+     - release 1.1 rebuilt from an empty build folder, one make signoff and make release in a clean clone: ECO, views, row and every own check; ECO's sign-off netlist keeps release 1.0's unchanged modules (47,693 cells)
+     - +0.130 at sign-off
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 874,782
+     - `r12 <r12_release11_build/README.rst>`_

@@ -32,7 +32,7 @@ afu_eco,max_delays_ns,33.333
 afu_eco,period_ns,8.333
 afu_eco,power_mw,60.4077
 afu_eco,setup_slack_ns,0.130299
-afu_eco,synth_cells,48085
+afu_eco,synth_cells,47693
 afu_eco,timed_endpoints,29291
 afu_eco,wire_length_um,2.91862e+06
 afu_row,bench_align_cycles,305

@@ -13,25 +13,23 @@ Release 1.1 adds SKIPPED, a count of the profiles that pass through
 uncaptured between two dwells (register 0x1C, ID version 2), as an ECO on
 the routed database of release 1.0 (`doc/flow.rst`, Release 1.1 ECO stage).
 
-![afu release 1.1, the ECO's cells in red](runs/r11_release11/afu_skipped_small.png)
+![afu release 1.1, the ECO's cells in red](runs/r12_release11_build/afu_skipped_small.png)
 
-Status of release 1.1, run r11 at commit 39025bb: the ECO's configuration
-(`signoff/afu_eco.toml`) passed every check, plain and under `--release`,
-and its synthesized netlist holds 47,693 cells against the locked bar of
-48,000 (run r12, size check alone). 111 cells added, none moved, resized or removed, setup +0.130 ns and hold +0.060
-ns, every own check passing. The row on the release 1.1 views (`afu_row`) is
-not signed off: its plain run passed 28 checks, the levels check among them
-(it reads the ECO's PASS), and failed DRC, whose longest part (the kit's
-extra rules, one KLayout process) had not finished when the default time-out
-of 180 minutes stopped it. The row's configuration now allows five times the
-base time-out. Its `--release` run passed 29 checks and stopped at the same
-time-out. The runs were made target by target in the working checkout on the
-cache of run r10, not as one `make signoff` from a clean clone
-(`runs/r11_release11`). See Release 1.1 below.
+Status of release 1.1, run r12 at commit a58539d, built from an empty build
+folder (`runs/r12_release11_build`): the ECO's configuration
+(`signoff/afu_eco.toml`) says SIGNOFF PASS, plain and under `--release`: 111
+cells added, none moved, resized or removed, 47,693 synthesized cells
+against the locked bar of 48,000, setup +0.130 ns and hold +0.060 ns, every
+own check passing. The row on the release 1.1 views (`afu_row`) is not
+signed off: in run r12 every check of its plain run passed but DRC, whose
+longest part (the kit's extra rules, one KLayout process on the whole row)
+was still running after 2 h when the runs had to stop, so that run has no
+verdict; the `--release` run of the row stopped in the same part. See
+Release 1.1 below.
 
 Release 1.0 (run r09, commit fb4673c) stays signed off: both levels say
-SIGNOFF PASS under `--release`. Run r10 rebuilt its database from an empty
-cache, and `afu` signs off on it with the figures of run r09.
+SIGNOFF PASS under `--release`. Runs r10 and r12 rebuilt its database from
+an empty build folder, and `afu` signs off on it with the figures of run r09.
 
 ![afu_row routed](runs/r09_release/afu_row_final_small.png)
 
@@ -107,10 +105,15 @@ ECO's sign-off plain and under `--release`, the release 1.1 views from the
 second round, the row's layout on them and its flat timing, and `make
 handoff` of release 1.1.
 
+Closed in run r12: release 1.0 and 1.1 rebuilt from an empty build folder
+with the figures of runs r09 and r11; the ECO's sign-off netlist within the
+locked cell bar (47,693 of 48,000); `afu` and `afu_eco` SIGNOFF PASS, and
+`afu_eco` under `--release`, from one `make signoff` in a clean clone.
+
 Open:
 
-- The row of release 1.1 is not signed off: its DRC ran into sign-off's time-out in run r11 (plain and `--release`), and must run again with the new allowance. Every other check of the row passed in the plain run.
-- Release 1.1 has not been built as one `make signoff` and `make release` from a clean clone at one commit.
+- The row of release 1.1 is not signed off: its DRC's longest part needs over 2 h on the row, and neither row run of run r12 ended (r11's stopped at the old time-out). Every other check of the row passed in run r12's plain run. `make check-flat-row` was last run in r11.
+- Release 1.1's `make signoff` and `make release` from one clean clone (run r12) reached every step but the row's sign-off and the flat timing after it.
 - Bench gaps in `signoff/pending`: four surviving mutants that no port
   shows, and `LANES` = 1 not simulated.
 
@@ -126,14 +129,14 @@ the start is release 1.0's database before fill) and goals of at most 250
 cells added and none moved or removed. The row (`design.json`) reads the
 patched RTL and the release 1.1 views.
 
-Run r11, commit 39025bb (sign-off of `afu_eco` at 6 jobs, of `afu_row` at 8):
+Run r12, commit a58539d, from an empty build folder (sign-off of `afu_eco` at 5 jobs, of `afu_row` at 8):
 
 | target | limit | measured | check |
 |---|---|---|---|
 | cells added, moved, resized, removed | at most 250, 0, 0, 0 | 111 (16 flops, 60 copied cone cells, 18 read-path gates, 13 chain buffers, 3 fanout buffers, 1 buffer on a long start net), 0, 0, 0; 326 nets routed again | sign-off, frozen and goals |
-| synthesized cells | about 32,000 in the requirements; sign-off's bar 48,000 (1.5 times) | 47,693: the patch's three modules from the patched RTL's synthesis, the other 18 from release 1.0's (`doc/flow.rst`); the patched RTL synthesized whole gives 48,085 | sign-off, size, r12 |
+| synthesized cells | about 32,000 in the requirements; sign-off's bar 48,000 (1.5 times) | 47,693: the patch's three modules from the patched RTL's synthesis, the other 18 from release 1.0's (`doc/flow.rst`); the patched RTL synthesized whole gives 48,085 (r11) | sign-off, size |
 | ports, pins, pin order, outline, placement | unchanged | 0 changes each | sign-off, frozen |
-| equivalence with the resynthesized patched RTL | proved | passes | sign-off, equiv |
+| equivalence with that netlist | proved | passes | sign-off, equiv |
 | setup WNS, slow corner | 0 ns | +0.130 ns (`u_focus` lane 1, as in release 1.0) | sign-off, slack |
 | hold WNS | 0 ns | +0.060 ns (shift, fast, `u_regs/done_reg` to `u_done_sync`); functional +0.094 ns (fast) | sign-off, slack |
 | slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner | sign-off, electrical |
@@ -144,16 +147,18 @@ Run r11, commit 39025bb (sign-off of `afu_eco` at 6 jobs, of `afu_row` at 8):
 | IR drop, DRC, LVS | 2%, clean | 0.103% at 60.4 mW, 0 markers, passes | sign-off |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 98.95%; 29 of 30 and 20 of 20 | sign-off |
 | views against the macro | 3% | 650 arcs a corner within 3% or 5 ps | `make check-views` |
-| row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.560 ns pessimistic to 0.144 ns optimistic; worst flat slack +0.067 ns (bounded `scan_in[3]` crossing); shift hold +0.161 ns (fast) | `make check-flat-row` |
-| row: setup, hold | 0 ns | setup +0.898 ns (slow), hold +0.056 ns (fast, output hold at `eo_q[13]`) | sign-off of `afu_row`, plain |
-| row: LVS, IR | clean, 1% | LVS passes; 0.125% at 242.1 mW | sign-off of `afu_row`, plain |
-| row: DRC | clean | not judged: the extra rules' longest part passed the 180-minute time-out (the check fails) | sign-off of `afu_row`, plain |
-| row: coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 99.25%; 28 of 30 and 19 of 20 | sign-off of `afu_row`, plain |
+| row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.560 ns pessimistic to 0.144 ns optimistic; worst flat slack +0.067 ns (bounded `scan_in[3]` crossing); shift hold +0.161 ns (fast) | `make check-flat-row`, r11 |
+| row: setup, hold | 0 ns | setup +0.898 ns (slow), hold +0.056 ns (fast, output hold at `eo_q[13]`) | sign-off of `afu_row`, plain, r11 |
+| row: LVS, IR | clean, 1% | LVS passes (r12); 0.125% at 242.1 mW (r11; IR passes in r12) | sign-off of `afu_row`, plain |
+| row: DRC | clean | not judged: the extra rules' longest part still running after 2 h when r12's runs stopped | sign-off of `afu_row`, plain |
+| row: coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 99.25%; 28 of 30 and 19 of 20 (r11; both pass in r12) | sign-off of `afu_row`, plain |
 
-![afu_row of release 1.1](runs/r11_release11/afu_row_final_small.png)
+![afu_row of release 1.1](runs/r12_release11_build/afu_row_final_small.png)
 
 Run r10 had the first ECO round's figures and the setup miss that run r11
-mended; `runs/r10_eco` and `runs/r11_release11` have the records.
+mended; run r12 rebuilt release 1.1 from an empty build folder with the
+same figures. `runs/r10_eco`, `runs/r11_release11` and
+`runs/r12_release11_build` have the records.
 
 ## Release 1.0
 
@@ -231,14 +236,12 @@ command. Only its SIGNOFF PASS signs the design off.
 | `make handoff` | the hand-off folder `build/handoff` (below) |
 | `python3 tests/make_cases.py` | regenerates the bench's vectors from the model |
 
-`make signoff` from an empty build folder takes most of a working day on 15
-cores, measured in parts in run r10: release 1.0's flow from synthesis to
-GDS 3 h 30 min at 8 threads, the ECO's first round 30 min, the sign-off runs
-of `afu` and `afu_eco` about 30 min each at 5 and 6 jobs, and the row's DRC
-alone 2 h 57 min in run r09. In run r11 the ECO's first round took 25 min,
-its second round 30 min with sign-off's extraction, the views 10 min, the
-row's layout 2 min, and the row's sign-off ran over 3 h, its DRC stopped by
-the time-out (`runs/r11_release11`).
+`make signoff` from an empty build folder took, in run r12 on 15 cores:
+release 1.0's flow from synthesis to GDS 2 h 08 min at 8 threads, the ECO's
+two rounds about 30 min, the views and own checks about 15 min, the
+sign-off runs of `afu` and `afu_eco` about 20 min side by side at 5 jobs,
+and the row's sign-off over 2 h, most of it the DRC's extra rules
+(`runs/r12_release11_build`).
 
 Each flow stage runs at a fixed thread count (`doc/flow.rst`, Thread counts)
 and reruns when the content of its inputs changes, not their dates
