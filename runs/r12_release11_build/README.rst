@@ -105,7 +105,7 @@ and power among them. DRC's parts had all ended but two of the kit's extra
 rules, ``extra0`` and ``extra4``, each one KLayout process on the whole
 row; ``extra0`` ended after about 1 h 05 min, and ``extra4`` was still
 running after 2 h 02 min in the plain run and 1 h 30 min in the release run
-when the session's runs had to stop. Neither row run ended, so the row has
+when the runs were stopped. Neither row run ended, so the row has
 no verdict from this run; the timing, levels and record figures of the row
 are not in ``runs/signoff.csv`` from this run.
 
