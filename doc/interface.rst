@@ -102,7 +102,7 @@ address  name          type  fields
 0x14     ALIGN_CYCLES  RO    [15:0] longest alignment time of the current or last
                              dwell, in ``clk`` cycles
 0x18     PRESENT       RO    [31:0] bit p is set when the capture of pulse p
-                             ends
+                             ends, unless the pulse overran
 0x1C     SKIPPED       RO    [7:0] profiles lost before the current or last
                              dwell, saturating at 255, reset 0 (release 1.1)
 0x20     SHIFT0        RO    byte j: shift of pulse j, signed (-8 to +8)
