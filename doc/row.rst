@@ -216,6 +216,14 @@ layout and ran its sign-off whole, plain with ``--record`` and with
 241.7 mW, and coverage and mutants with the row's own bench alone. The worst
 hold from an input to a register is +0.127 ns (fast, ``i1_res_ready``).
 
+Run r13 (commit 184bad7) ran the sign-off of the row of release 1.1, on the
+views of the ECO's layout that run r12 built, plain with ``--record`` and
+with ``--release`` side by side at 8 jobs each. Both say SIGNOFF PASS, with
+setup +0.898 ns, hold +0.056 ns (fast, the output hold at ``eo_q[13]``),
+0 DRC markers (862 rules), 0.125% drop at 242.1 mW, coverage 99.82% and
+99.25%, and 28 of 30 and 19 of 20 mutants. The DRC group took 2 h 51 min;
+the latch-up rules alone took 2 h 40 min on one thread.
+
 The antenna check cannot see into the macro's inputs, which is why the
 diodes stand beside them. Flat timing of the row, against the views:
 *Hand-off views of afu*, section Flat timing of the row.

@@ -149,3 +149,13 @@ reported by the flow. A dash is a figure that the stage does not give.
      - 0
      - 874,782
      - `r12 <r12_release11_build/README.rst>`_
+   * - r13
+     - 184bad7
+     - release 1.1 row sign-off on run r12's build: plain and release runs of ``afu_row`` side by side (DRC 2 h 51 min), flat timing of the row, hand-off
+     - +0.898 (row) at sign-off
+     - 0
+     - +0.056 (row)
+     - 0
+     - 0
+     - 8,589 (row's own cells)
+     - `r13 <r13_release11_row/README.rst>`_

@@ -15,17 +15,17 @@ the routed database of release 1.0 (`doc/flow.rst`, Release 1.1 ECO stage).
 
 ![afu release 1.1, the ECO's cells in red](runs/r12_release11_build/afu_skipped_small.png)
 
-Status of release 1.1, run r12 at commit a58539d, built from an empty build
-folder (`runs/r12_release11_build`): the ECO's configuration
+Status of release 1.1, signed off at both levels from one build folder:
+run r12 at commit a58539d built it from an empty folder
+(`runs/r12_release11_build`), and the ECO's configuration
 (`signoff/afu_eco.toml`) says SIGNOFF PASS, plain and under `--release`: 111
 cells added, none moved, resized or removed, 47,693 synthesized cells
 against the locked bar of 48,000, setup +0.130 ns and hold +0.060 ns, every
-own check passing. The row on the release 1.1 views (`afu_row`) is not
-signed off: in run r12 every check of its plain run passed but DRC, whose
-longest part (the kit's extra rules, one KLayout process on the whole row)
-was still running after 2 h when the runs had to stop, so that run has no
-verdict; the `--release` run of the row stopped in the same part. See
-Release 1.1 below.
+own check passing. Run r13 at commit 184bad7 (records and README changed
+since a58539d) signed off the row on the release 1.1 views (`afu_row`) on
+that build: SIGNOFF PASS, plain and under `--release` (DRC 862 rules,
+0 markers, 2 h 51 min), and its flat timing passes
+(`runs/r13_release11_row`). See Release 1.1 below.
 
 Release 1.0 (run r09, commit fb4673c) stays signed off: both levels say
 SIGNOFF PASS under `--release`. Runs r10 and r12 rebuilt its database from
@@ -110,10 +110,13 @@ with the figures of runs r09 and r11; the ECO's sign-off netlist within the
 locked cell bar (47,693 of 48,000); `afu` and `afu_eco` SIGNOFF PASS, and
 `afu_eco` under `--release`, from one `make signoff` in a clean clone.
 
+Closed in run r13, on run r12's build: the row of release 1.1, SIGNOFF PASS
+plain and under `--release`, and `make check-flat-row` on it; `make
+handoff` at 184bad7.
+
 Open:
 
-- The row of release 1.1 is not signed off: its DRC's longest part needs over 2 h on the row, and neither row run of run r12 ended (r11's stopped at the old time-out). Every other check of the row passed in run r12's plain run. `make check-flat-row` was last run in r11.
-- Release 1.1's `make signoff` and `make release` from one clean clone (run r12) reached every step but the row's sign-off and the flat timing after it.
+- Release 1.1's `make signoff` and `make release` have not run whole in one go: run r12 ran every step but the row's sign-off and the flat timing after it, and run r13 ran those on r12's build folder from a clone of a later commit whose flow inputs are the same. The row's DRC takes about 2 h 50 min of that (one KLayout process on the latch-up rules).
 - Bench gaps in `signoff/pending`: four surviving mutants that no port
   shows, and `LANES` = 1 not simulated.
 
@@ -129,7 +132,7 @@ the start is release 1.0's database before fill) and goals of at most 250
 cells added and none moved or removed. The row (`design.json`) reads the
 patched RTL and the release 1.1 views.
 
-Run r12, commit a58539d, from an empty build folder (sign-off of `afu_eco` at 5 jobs, of `afu_row` at 8):
+Run r12, commit a58539d, from an empty build folder (sign-off of `afu_eco` at 5 jobs); the row's lines from run r13, commit 184bad7, on that build (sign-off of `afu_row` at 8 jobs):
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -147,18 +150,20 @@ Run r12, commit a58539d, from an empty build folder (sign-off of `afu_eco` at 5 
 | IR drop, DRC, LVS | 2%, clean | 0.103% at 60.4 mW, 0 markers, passes | sign-off |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 98.95%; 29 of 30 and 20 of 20 | sign-off |
 | views against the macro | 3% | 650 arcs a corner within 3% or 5 ps | `make check-views` |
-| row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.560 ns pessimistic to 0.144 ns optimistic; worst flat slack +0.067 ns (bounded `scan_in[3]` crossing); shift hold +0.161 ns (fast) | `make check-flat-row`, r11 |
-| row: setup, hold | 0 ns | setup +0.898 ns (slow), hold +0.056 ns (fast, output hold at `eo_q[13]`) | sign-off of `afu_row`, plain, r11 |
-| row: LVS, IR | clean, 1% | LVS passes (r12); 0.125% at 242.1 mW (r11; IR passes in r12) | sign-off of `afu_row`, plain |
-| row: DRC | clean | not judged: the extra rules' longest part still running after 2 h when r12's runs stopped | sign-off of `afu_row`, plain |
-| row: coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 99.25%; 28 of 30 and 19 of 20 (r11; both pass in r12) | sign-off of `afu_row`, plain |
+| row: flat timing against the views | views at most 0.25 ns optimistic; every boundary met flat | passes: views 0.560 ns pessimistic to 0.144 ns optimistic; worst flat slack +0.067 ns (bounded `scan_in[3]` crossing); shift hold +0.161 ns (fast) | `make check-flat-row`, r13 |
+| row: setup, hold | 0 ns | setup +0.898 ns (slow), hold +0.056 ns (fast, output hold at `eo_q[13]`), worst input to register +0.129 ns (fast, `i1_res_ready`) | sign-off of `afu_row`, r13 |
+| row: LVS, IR | clean, 1% | LVS passes; 0.125% at 242.1 mW | sign-off of `afu_row`, r13 |
+| row: DRC | clean | 0 markers, 862 rules (extra rules in, as at a release) | sign-off of `afu_row`, r13 |
+| row: coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.82% and 99.25%; 28 of 30 and 19 of 20 | sign-off of `afu_row`, r13 |
+| row: verdicts | SIGNOFF PASS | plain: 29 passed; `--release`: 30 passed | sign-off of `afu_row`, r13 |
 
-![afu_row of release 1.1](runs/r12_release11_build/afu_row_final_small.png)
+![afu_row of release 1.1](runs/r13_release11_row/afu_row_final_small.png)
 
 Run r10 had the first ECO round's figures and the setup miss that run r11
 mended; run r12 rebuilt release 1.1 from an empty build folder with the
-same figures. `runs/r10_eco`, `runs/r11_release11` and
-`runs/r12_release11_build` have the records.
+same figures, and run r13 signed off the row on that build.
+`runs/r10_eco`, `runs/r11_release11`, `runs/r12_release11_build` and
+`runs/r13_release11_row` have the records.
 
 ## Release 1.0
 
@@ -240,8 +245,10 @@ command. Only its SIGNOFF PASS signs the design off.
 release 1.0's flow from synthesis to GDS 2 h 08 min at 8 threads, the ECO's
 two rounds about 30 min, the views and own checks about 15 min, the
 sign-off runs of `afu` and `afu_eco` about 20 min side by side at 5 jobs,
-and the row's sign-off over 2 h, most of it the DRC's extra rules
-(`runs/r12_release11_build`).
+and, in run r13, the row's sign-off 2 h 51 min (plain) and 2 h 36 min
+(`--release`) side by side at 8 jobs each, most of it one KLayout process
+on the DRC's latch-up rules (`runs/r12_release11_build`,
+`runs/r13_release11_row`).
 
 Each flow stage runs at a fixed thread count (`doc/flow.rst`, Thread counts)
 and reruns when the content of its inputs changes, not their dates
