@@ -250,8 +250,20 @@ port shows, and each stands in ``signoff/pending`` with its reason:
 What is not verified
 --------------------
 
-- ``LANES`` = 1. No bench may override a parameter, so the one-lane paths of
-  ``afu_focus``, ``afu_correlator`` and ``afu_lane`` are not simulated.
+- ``LANES`` = 1 in sign-off. No bench may override a parameter, so sign-off
+  simulates two lanes only, and its coverage and mutants say nothing of the
+  one-lane paths of ``afu_focus``, ``afu_correlator`` and ``afu_lane``. The
+  own check ``make sim-one-lane`` builds the release 1.1 bench on a one-lane
+  ``afu`` (a generated copy of the bench, whose one change is ``LANES`` = 1
+  on the instance) and runs sign-off's twelve runs. In run r13, eleven pass.
+  The workload run fails: its register poller began a STATUS read in the
+  cycle after the last magnitude was taken, before the run told it to stop,
+  and the read returned DONE, which the poller takes for DONE ahead of the
+  last magnitude. DONE rose after the last magnitude, so the miss is the
+  bench's: the poller stops only between reads. The run read the image with
+  no mismatch, ALIGN_CYCLES 561 and a dwell time of 47,842 cycles, within
+  the one-lane limits of 1,120 and 56,000. One-lane coverage is not
+  measured.
 - Gate-level simulation and the scan shift simulation are not part of these
   runs.
 

@@ -113,3 +113,28 @@ What was not run
   on the same build folder; this run added the two row runs and the flat
   timing after them.
 - The row's picture was not drawn again; the layout is run r12's.
+
+One-lane simulation
+-------------------
+
+``make sim-one-lane`` (``mk/one_lane.mk``, committed after 184bad7; the
+clone ran it with that file copied in) built the release 1.1 bench on a one-lane
+``afu`` in 6 min 46 s and ran sign-off's twelve runs side by side:
+
+.. code-block:: text
+
+   FAIL workload: BENCH FAIL cycle 87764 (731339.580 ns): workload: DONE set before the last magnitude
+        workload: FIGURE lanes 1
+        workload: FIGURE align_cycles 561
+        workload: FIGURE dwell_cycles 47842
+   PASS full_scale
+   ...
+   PASS skipped_limits
+   ONE-LANE SIMULATION FAILED: 1 runs
+
+A copy of the one-lane bench that printed the cycles of the failing read
+showed the STATUS read beginning at cycle 87737, after the last magnitude
+had been taken (the bench records 87738, one edge later), and ending at
+87764 with DONE set. The poller had begun that read before the run set its
+stop flag, so the failure is a race in the bench, not DONE ahead of the last
+magnitude. The image had no mismatch.

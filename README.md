@@ -118,7 +118,12 @@ Open:
 
 - Release 1.1's `make signoff` and `make release` have not run whole in one go: run r12 ran every step but the row's sign-off and the flat timing after it, and run r13 ran those on r12's build folder from a clone of a later commit whose flow inputs are the same. The row's DRC takes about 2 h 50 min of that (one KLayout process on the latch-up rules).
 - Bench gaps in `signoff/pending`: four surviving mutants that no port
-  shows, and `LANES` = 1 not simulated.
+  shows, and `LANES` = 1 not simulated by sign-off. The own check `make
+  sim-one-lane` (run r13) runs the release 1.1 bench on a one-lane `afu`:
+  11 of 12 runs pass; the workload run fails on a race in the bench's
+  register poller, which reads DONE in a STATUS read begun after the last
+  magnitude (`doc/verification.rst`, What is not verified). It is a listed
+  miss.
 
 ## Release 1.1
 
@@ -235,6 +240,7 @@ command. Only its SIGNOFF PASS signs the design off.
 | `make check-clock-tree-signoff` | the same on the parasitics that sign-off extracts, judged at the slow corner, with the fast corner printed |
 | `make check-scan-shift`, `make check-four-state` | the scan shift and four-state simulations |
 | `make row-final`, `make check-flat-row`, `make row-image` | the row's layout, its flat timing against the views, and its picture |
+| `make sim-one-lane` | the release 1.1 bench on an `afu` of one lane, sign-off's twelve runs (own check; about 7 min, most of it the build) |
 | `make pin-table` | the pin table of the abstract (`doc/afu_pins.rst`) from `build/afu_views/afu.lef` |
 | `make signoff` | release 1.0 and the ECO to GDS, every own check, sign-off of `afu`, `afu_eco` and `afu_row` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release` | `signoff run --release` on `afu_eco`, then on `afu_row`, each in its own folder, on the build that `make signoff` left |
